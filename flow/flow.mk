@@ -2,6 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 4
+
+# Detailed routing is most of a partition's run time, so it alone runs on more threads.
+# Both counts are fixed, because the router's result depends on the thread count.
+ROUTE_CORES_slice ?= 8
+ROUTE_CORES_root ?= 6
 FLOW_BUILD = $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
@@ -11,7 +16,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(2) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(or $(3),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 flow_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/base
@@ -44,7 +49,8 @@ slice-cts:
 slice-grt:
 	$(call orfs,tlbi_slice,slice) grt
 slice-route:
-	$(call orfs,tlbi_slice,slice) route
+	$(call orfs,tlbi_slice,slice) grt
+	$(call orfs,tlbi_slice,slice,$(ROUTE_CORES_slice)) route
 slice-finish:
 	$(call orfs,tlbi_slice,slice) finish
 root-cts:
@@ -52,7 +58,8 @@ root-cts:
 root-grt:
 	$(call orfs,tlbi_root,root) grt
 root-route:
-	$(call orfs,tlbi_root,root) route
+	$(call orfs,tlbi_root,root) grt
+	$(call orfs,tlbi_root,root,$(ROUTE_CORES_root)) route
 root-finish:
 	$(call orfs,tlbi_root,root) finish
 
@@ -62,17 +69,16 @@ VIEW_BUILD = $(CURDIR)/build/views
 # The models come from the functional budgets less the input drivers, which write_timing_model would count
 # into every arc, and less the partition's own derates, because the top derates the model's arcs itself.
 # scan_en is left free so that the scan arcs are in the model too.
-$(VIEW_BUILD)/tlbi_%.sdc: constraints/tlbi_%_func.sdc
-	mkdir -p $(VIEW_BUILD)/tlbi_$*
-	{ grep -v -e '^set_driving_cell' -e '^set_timing_derate' $<; echo 'unset_case_analysis [get_ports scan_en]'; } \
-	  > $(VIEW_BUILD)/tlbi_$*/tlbi_$*.sdc
-	cp $(VIEW_BUILD)/tlbi_$*/tlbi_$*.sdc $@
+view_sdc = mkdir -p $(VIEW_BUILD)/$(1) && \
+  { grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/$(1)_func.sdc; \
+    echo 'unset_case_analysis [get_ports scan_en]'; } > $(VIEW_BUILD)/$(1)/$(1).sdc
 
 view_session = $(call orfs,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/flow/common/views_$(3).tcl \
   RUN_LOG_NAME_STEM=views_$(3)$(4) VIEW_ODB=$(call flow_results,$(1),$(2))/6_final.odb \
   VIEW_DIR=$(VIEW_BUILD)/$(1) VIEW_CORNERS='ss tt ff' VIEW_CORNER=$(4) run
 
 partition_views = $(call orfs,$(1),$(2)) finish && \
+  $(call view_sdc,$(1)) && \
   $(call view_session,$(1),$(2),layout,) && \
   $(call view_session,$(1),$(2),timing,ss) && \
   $(call view_session,$(1),$(2),timing,tt) && \
@@ -80,9 +86,9 @@ partition_views = $(call orfs,$(1),$(2)) finish && \
   cp $(call flow_results,$(1),$(2))/6_final.gds $(VIEW_BUILD)/$(1)/$(1).gds
 
 .PHONY: slice-views root-views
-slice-views: $(VIEW_BUILD)/tlbi_slice.sdc
+slice-views:
 	$(call partition_views,tlbi_slice,slice)
-root-views: $(VIEW_BUILD)/tlbi_root.sdc
+root-views:
 	$(call partition_views,tlbi_root,root)
 
 # Restart a partition from one stage

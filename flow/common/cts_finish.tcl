@@ -56,6 +56,7 @@ foreach entry $::memory_clock_pins {
   dict lappend memories [lindex $entry 0] [lindex $entry 1]
 }
 set index 0
+set memory_buffers {}
 dict for {memory pins} $memories {
   set x 0
   set y 0
@@ -94,6 +95,7 @@ dict for {memory pins} $memories {
   }
   utl::info FLW 9503 [format "%s clocked from %s, %.1f um from its pins" [$memory getName] \
     [$nearest getName] [expr {double($distance) / $dbu}]]
+  lappend memory_buffers [list $buffer $memory [lindex $pins 0]]
   incr index
 }
 global_connect
@@ -105,6 +107,31 @@ estimate_parasitics -placement
 # Time the tree as built, with the port budgets taken from the registers' mean arrival
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(PARTITION_SDC)
+
+# Size each memory's buffer so that the memory is clocked nearest the registers' mean at SS.
+# A register file has two clock pins of 25 fF, which a leaf's master drives late.
+set db [ord::get_db]
+set mean [mean_clock_arrival clk ss]
+foreach entry $memory_buffers {
+  lassign $entry buffer memory pin
+  set vertex [lindex [[get_pins "[$memory getName]/$pin"] vertices] 0]
+  set best ""
+  set best_offset 0
+  foreach size {4 8 12 16f 24} {
+    set master [$db findMaster BUFx${size}_ASAP7_75t_L]
+    $buffer swapMaster $master
+    sta::worst_slack_cmd max
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]]
+    set offset [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $offset < $best_offset} {
+      set best $master
+      set best_offset $offset
+    }
+  }
+  $buffer swapMaster $best
+  utl::info FLW 9504 [format "%s: %s, %.1f ps from the mean at SS" [$buffer getName] [$best getName] $best_offset]
+}
+estimate_parasitics -placement
 report_clock_summary
 
 # Repair setup at SS and hold at SS and FF, then legalize

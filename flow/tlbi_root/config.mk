@@ -14,3 +14,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # Floorplan: core at 54% of cells, taps and macros, 1.08 um margin
 export DIE_AREA = 0 0 128.952 57.51
 export CORE_AREA = 1.08 1.08 127.872 56.43
+
+# The root's cells fill 60% of the area beside its register files, twice the slice's share.
+# Its tree is built from smaller buffers than the BUFx24 that the tree builder picks alone,
+# and global routing leaves more of M2 and M3 to pin access.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# Spread the cells over the whole core. At the stock density of 0.60 they formed a block around the
+# register files that the tree's and hold repair's buffers raised to 85% in places, and the first
+# pass of detailed routing had 4,590 violations at 70% of the area after 42 minutes.
+export PLACE_DENSITY = 0.53

@@ -22,15 +22,18 @@ if {[dict size $arrays] != 8} {
 # Stack ways 0 and 1 on the west edge and ways 2 and 3 on the east edge, centred in height.
 # Tag arrays take the upper two places, next to the walker and the valid bits between the columns.
 # The pins are on the macro's west edge, so the west column is mirrored to face east.
+# Two rows separate the arrays of a column, because the lowest pin of an array lies 48 nm above its edge,
+# closer to the obstruction of the array below than M4 spacing allows.
 set master [[dict get $arrays tag0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
 set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
-set top [expr {[$core yMax] - ([$core dy] - 4 * $height) / 2 / $row * $row}]
+set pitch [expr {$height + 2 * $row}]
+set top [expr {[$core yMax] - ([$core dy] - 4 * $pitch) / 2 / $row * $row}]
 set west [$core xMin]
 set east [expr {[$core xMax] - $width}]
 foreach {name x slot orientation} [list \
   tag0 $west 1 MY tag1 $west 2 MY data0 $west 3 MY data1 $west 4 MY \
   tag2 $east 1 R0 tag3 $east 2 R0 data2 $east 3 R0 data3 $east 4 R0] {
-  place_inside [dict get $arrays $name] $x [expr {$top - $slot * $height}] $orientation
+  place_inside [dict get $arrays $name] $x [expr {$top - $slot * $pitch}] $orientation
 }
