@@ -66,3 +66,42 @@ ci-top-early: ci-slice-flow ci-root-early
 	$(MAKE) -j1 root-floorplan
 	$(MAKE) -j1 top-synth ABSTRACT_STAGE_slice=3_3_place_gp ABSTRACT_STAGE_root=2_floorplan
 	signoff run signoff/tlbi_top.toml --early build/flow/top/results/asap7/tlbi_top/base/1_2_yosys.v --out $(CI_OUT)/early_top
+
+# Sign-off: every level from its RTL to GDS and views, the sign-off command at every level, partitions
+# first, then the project's own checks. Each step runs even when an earlier one has failed, so that one
+# run lists every miss, and the last step fails if any step did. Each step's log and exit code are kept
+# in build/signoff_steps.
+SIGNOFF_STEPS_DIR = build/signoff_steps
+SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views signoff-top \
+  scan-shift-slice scan-shift-root scan-shift-top \
+  check-targets-slice check-targets-root check-targets-top \
+  flat-timing ir-split four-state
+
+.PHONY: signoff signoff-slice signoff-root signoff-top ir-split
+signoff:
+	rm -rf $(SIGNOFF_STEPS_DIR)
+	mkdir -p $(SIGNOFF_STEPS_DIR)
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) -j1 $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STEPS_DIR)/$$step.exit; \
+	  echo "signoff: $$step exit $$(cat $(SIGNOFF_STEPS_DIR)/$$step.exit)"; \
+	done
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat $(SIGNOFF_STEPS_DIR)/$$step.exit)" != 0 ]; then echo "signoff: FAIL $$step"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Full runs write to build/signoff/NAME, where the top's levels check reads the partitions' verdicts
+signoff-slice:
+	signoff run signoff/tlbi_slice.toml
+signoff-root:
+	signoff run signoff/tlbi_root.toml
+signoff-top:
+	signoff run signoff/tlbi_top.toml
+
+ir-split:
+	scripts/ir_split.py build/signoff/tlbi_top/report.json build/signoff/tlbi_slice/report.json \
+	  build/signoff/tlbi_root/report.json
+	tests/cases/ir_split/run.sh
