@@ -63,6 +63,34 @@ root-route:
 root-finish:
 	$(call orfs,tlbi_root,root) finish
 
+# Timing ECO on the routed partition, as a flow variant of its own that starts from the base's
+# filled database and extraction, and ends in its own 6_final database and GDS
+eco_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/eco
+partition_eco = rm -rf $(call eco_results,$(1),$(2)) && mkdir -p $(call eco_results,$(1),$(2)) && \
+  cp $(call flow_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/5_route.odb && \
+  cp $(call flow_results,$(1),$(2))/6_1_fill.sdc $(call eco_results,$(1),$(2))/5_route.sdc && \
+  $(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+    RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call flow_results,$(1),$(2))/6_final.spef run && \
+  test -s $(call eco_results,$(1),$(2))/6_1_fill.odb && \
+  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# The final database of each partition: the ECO's, or the base flow's where no ECO is needed
+FINAL_VARIANT_slice ?= eco
+FINAL_VARIANT_root ?= base
+final_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/$(FINAL_VARIANT_$(2))
+
+.PHONY: slice-base root-base slice-eco root-eco
+slice-base:
+	$(call orfs,tlbi_slice,slice) finish
+root-base:
+	$(call orfs,tlbi_root,root) finish
+slice-eco:
+	$(call orfs,tlbi_slice,slice) finish
+	$(call partition_eco,tlbi_slice,slice)
+root-eco:
+	$(call orfs,tlbi_root,root) finish
+	$(call partition_eco,tlbi_root,root)
+
 # Views for the top, from the finished partition: abstract, netlist, parasitics, GDS, and a timing model a corner
 VIEW_BUILD = $(CURDIR)/build/views
 
@@ -74,21 +102,20 @@ view_sdc = mkdir -p $(VIEW_BUILD)/$(1) && \
     echo 'unset_case_analysis [get_ports scan_en]'; } > $(VIEW_BUILD)/$(1)/$(1).sdc
 
 view_session = $(call orfs,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/flow/common/views_$(3).tcl \
-  RUN_LOG_NAME_STEM=views_$(3)$(4) VIEW_ODB=$(call flow_results,$(1),$(2))/6_final.odb \
+  RUN_LOG_NAME_STEM=views_$(3)$(4) VIEW_ODB=$(call final_results,$(1),$(2))/6_final.odb \
   VIEW_DIR=$(VIEW_BUILD)/$(1) VIEW_CORNERS='ss tt ff' VIEW_CORNER=$(4) run
 
-partition_views = $(call orfs,$(1),$(2)) finish && \
-  $(call view_sdc,$(1)) && \
+partition_views = $(call view_sdc,$(1)) && \
   $(call view_session,$(1),$(2),layout,) && \
   $(call view_session,$(1),$(2),timing,ss) && \
   $(call view_session,$(1),$(2),timing,tt) && \
   $(call view_session,$(1),$(2),timing,ff) && \
-  cp $(call flow_results,$(1),$(2))/6_final.gds $(VIEW_BUILD)/$(1)/$(1).gds
+  cp $(call final_results,$(1),$(2))/6_final.gds $(VIEW_BUILD)/$(1)/$(1).gds
 
 .PHONY: slice-views root-views
-slice-views:
+slice-views: slice-$(FINAL_VARIANT_slice)
 	$(call partition_views,tlbi_slice,slice)
-root-views:
+root-views: root-$(FINAL_VARIANT_root)
 	$(call partition_views,tlbi_root,root)
 
 # Restart a partition from one stage

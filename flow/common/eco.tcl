@@ -1,0 +1,92 @@
+# Timing ECO on the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# Time against the port budgets at the tree's mean arrival, as after the tree
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+
+# Annotate each corner with the routed database's own extraction. Extracting in this session
+# would drop the router's patches, which the database keeps.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Note each instance's master and place, and each net's pins, to find what the repair touches
+set block [ord::get_db_block]
+proc instance_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set instances_before {}
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair setup at SS and hold at SS and FF by sizing and new buffers, keeping every existing buffer,
+# because a removed buffer leaves wires that no pin ends
+remove_fillers
+global_route -start_incremental
+log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or whose cells moved or changed size
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 9601 "Rerouting [dict size $changed] nets"
+
+# Route the changed nets again
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the patched database. The final report extracts it and times it again.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
