@@ -69,7 +69,6 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 puts "Checking $design in $::env(CHECK_ODB)"
 
 # Targets of each partition
@@ -77,38 +76,18 @@ switch $design {
   tlbi_slice {
     set macro_master fakeram_256x64
     set macro_count 8
-    set south_ports {lookup_*}
   }
   tlbi_root {
     set macro_master fakeregfile_128x64
     set macro_count 2
-    set south_ports {tree_* status_*}
   }
   default {
     puts "FAIL: no targets for $design"
     exit 1
   }
 }
-set utilization_target 54.0
-set utilization_margin 2.0
 set chain_count 2
 set top_layer M6
-
-# Utilization: cells, taps and macros over the core
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-  fail [format "utilization %.1f%% is outside %.0f%% +- %.0f" $utilization $utilization_target $utilization_margin]
-} else {
-  puts [format "ok: utilization %.1f%%" $utilization]
-}
 
 # Macros: count, a core edge flush, pins facing the logic
 set macros {}
@@ -209,77 +188,19 @@ if {!$intruders} {
   puts "ok: macro keep-outs are clear"
 }
 
-# Pins: every signal pin on the north or south edge as planned, none on the abutting edges
-set misplaced 0
-set lookup_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$bterm getBBox]
-  if {[$box yMax] >= [$die yMax]} {
-    set edge north
-  } elseif {[$box yMin] <= [$die yMin]} {
-    set edge south
-  } else {
-    set edge other
-  }
-  set expected north
-  foreach pattern $south_ports {
-    if {[string match $pattern $name]} {
-      set expected south
-    }
-  }
-  if {$edge ne $expected} {
-    if {[incr misplaced] <= 5} {
-      fail "pin $name is on the $edge edge, expected $expected"
-    }
-  }
-  if {[string match lookup_* $name]} {
-    lappend lookup_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
-  }
-}
-if {!$misplaced} {
-  puts "ok: every pin on its edge"
-}
-
-# Slice: lookup pins west to east in port order, within the slice's width
-if {$design eq "tlbi_slice"} {
-  set order {}
-  foreach port {lookup_req_valid lookup_req_ready lookup_req_data lookup_resp_valid lookup_resp_ready lookup_resp_data} {
-    set bits {}
-    foreach pin $lookup_pins {
-      set name [lindex $pin 1]
-      if {$name eq $port} {
-        lappend bits [list -1 $name]
-      } elseif {[regexp "^${port}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
-        lappend bits [list $index $name]
-      }
-    }
-    lappend order {*}[lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-  }
-  set placed [lmap pin [lsort -integer -index 0 $lookup_pins] {lindex $pin 1}]
-  if {$placed ne $order || [llength $placed] != 164} {
-    fail "lookup pins are not in port order west to east ([llength $placed] pins)"
-  } else {
-    puts "ok: 164 lookup pins in port order on the south edge"
-  }
-}
-
-# Layers: the flow's top layer, no pin above it, supply pins on it
+# Layers: the flow's top layer, supply pins on it
 if {[dict get $settings MAX_ROUTING_LAYER] ne $top_layer} {
   fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], expected $top_layer"
 } else {
   puts "ok: routing layers up to $top_layer"
 }
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
-  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      set level [[$box getTechLayer] getRoutingLevel]
-      if {$level > $top_level || ($supply && $level != $top_level)} {
+      if {[[$box getTechLayer] getName] ne $top_layer} {
         fail "pin [$bterm getName] on [[$box getTechLayer] getName]"
       }
     }
@@ -361,6 +282,11 @@ if {$loose} {
 if {[dict size $scan_flops] == 0} {
   fail "no scan flops"
 }
+
+# Utilization, pin edges and pin layers, measured as on the final layout
+set targets {utilization pin_edges pin_layers}
+source [file join [file dirname [info script]] check_targets.tcl]
+incr failures $target_failures
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures problems"

@@ -1,0 +1,675 @@
+# Layout targets of one level
+
+set target_failures 0
+
+# Print a target's verdict and figure
+proc target {name verdict figure} {
+  global target_failures
+  if {$verdict eq "FAIL"} {
+    incr target_failures
+  }
+  puts [format "%-6s %-16s %s" $verdict $name $figure]
+}
+
+# Print the first problems of a target
+proc show {problems} {
+  foreach message [lrange $problems 0 4] {
+    puts "  $message"
+  }
+  if {[llength $problems] > 5} {
+    puts "  and [expr {[llength $problems] - 5}] more"
+  }
+}
+
+# Return those of the names that this run checks
+proc wanted {names} {
+  global targets
+  set found {}
+  foreach name $names {
+    if {$name in $targets} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Cells, taps and macros over the core, in percent
+proc utilization {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+# Routing levels of a via's bottom and top layers
+proc via_levels {via} {
+  return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+}
+
+# Shapes of a supply net, each as its lowest and highest routing level and its box: wires, vias and pins
+proc supply_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set levels [lrepeat 2 [[$box getTechLayer] getRoutingLevel]]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set levels [via_levels [$box getTechVia]]
+      } else {
+        set levels [via_levels [$box getBlockVia]]
+      }
+      lappend shapes [list {*}$levels [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set levels [lrepeat 2 [[$box getTechLayer] getRoutingLevel]]
+        lappend shapes [list {*}$levels [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Return the first and last track strictly between two x coordinates
+proc crossed_tracks {x1 x2 origin step count} {
+  set first [expr {max(0, ($x1 - $origin) / $step + 1)}]
+  set last [expr {min($count - 1, -(-($x2 - $origin) / $step) - 1)}]
+  return [list $first $last]
+}
+
+# Distance between two instances in um, zero where they touch
+proc separation {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+  return [expr {hypot($dx, $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Inputs from make, or from a case that has loaded and changed the database
+foreach name {CHECK_DESIGN CHECK_ODB} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set design $::env(CHECK_DESIGN)
+set stage [file tail $::env(CHECK_ODB)]
+if {[ord::get_db_block] eq "NULL"} {
+  if {![file exists $::env(CHECK_ODB)]} {
+    puts "FAIL: no database $::env(CHECK_ODB)"
+    exit 1
+  }
+  read_db $::env(CHECK_ODB)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+puts "Checking the targets of $design on $::env(CHECK_ODB)"
+
+# Targets of each level
+switch $design {
+  tlbi_slice {
+    set top_layer M6
+    set south_ports {lookup_*}
+    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock}
+  }
+  tlbi_root {
+    set top_layer M6
+    set south_ports {tree_* status_*}
+    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock}
+  }
+  tlbi_top {
+    set top_layer M7
+    set south_ports {lookup*}
+    set level_targets {channels spine pin_edges pin_layers wire_layers m7_reserve slvt \
+      sensor_centre sensor_halo sensor_routing analog_supply clock}
+  }
+  default {
+    puts "FAIL: no targets for $design"
+    exit 1
+  }
+}
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+# The floorplan check names the targets it needs and adds up the failures itself. Run alone, this
+# script checks every target of the level and sets the exit status.
+if {![info exists targets]} {
+  set targets $level_targets
+  set standalone 1
+}
+
+# Utilization. The core is sized for 54% at the floorplan, and the flow's buffers, clock tree and hold
+# repair add to the cells later, so the floorplan's figure is held to the target and the checked
+# stage's figure is only reported.
+if {"utilization" in $targets} {
+  set utilization_target 54.0
+  set utilization_margin 2.0
+  set start_path [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+  if {![info exists start_block] && [file exists $start_path]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_path
+    set start_block [[$start_db getChip] getBlock]
+  }
+  if {![info exists start_block]} {
+    target utilization FAIL "no floorplan database $start_path"
+  } else {
+    set start [utilization $start_block]
+    target utilization [expr {abs($start - $utilization_target) <= $utilization_margin ? "PASS" : "FAIL"}] \
+      [format "%.1f%% at the floorplan, target %.0f%% +- %.0f, %.1f%% at %s" \
+        $start $utilization_target $utilization_margin [utilization $block] $stage]
+  }
+}
+
+# Partitions and sensor of the top
+set floorplan_targets [wanted {channels spine}]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_root u_sensor} {
+  set instance($name) [$block findInst $name]
+  if {[llength $floorplan_targets] && $instance($name) eq "NULL"} {
+    foreach missing $floorplan_targets {
+      target $missing FAIL "no instance $name"
+    }
+    set floorplan_targets {}
+  }
+}
+
+# Channels between partitions
+if {"channels" in $floorplan_targets} {
+  set channel_limit 12.0
+  set figures {}
+  set verdict PASS
+  foreach {first second} {u_slice0 u_slice1 u_slice2 u_slice3 u_root u_slice1 u_root u_slice2} {
+    set width [separation $instance($first) $instance($second)]
+    lappend figures [format "%s to %s %.1f um" $first $second $width]
+    if {$width > $channel_limit} {
+      set verdict FAIL
+    }
+  }
+  target channels $verdict "[join $figures {, }], limit [format %.0f $channel_limit] um"
+}
+
+# The spine between slice 1 and slice 2 is the sensor's site, not a channel between partitions, so it
+# is held to hold the sensor with its halo instead
+set sensor_halo 5.0
+if {"spine" in $floorplan_targets} {
+  set west [$instance(u_slice1) getBBox]
+  set east [$instance(u_slice2) getBBox]
+  set site [$instance(u_sensor) getBBox]
+  set halo [expr {round($sensor_halo * $dbu)}]
+  set inside [expr {[$site xMin] - $halo >= [$west xMax] && [$site xMax] + $halo <= [$east xMin]}]
+  target spine [expr {$inside ? "PASS" : "FAIL"}] [format \
+    "%.1f um between u_slice1 and u_slice2, the site of u_sensor, which needs %.1f um with its halo" \
+    [expr {double([$east xMin] - [$west xMax]) / $dbu}] [expr {double([$site getDX]) / $dbu + 2 * $sensor_halo}]]
+}
+
+# Pin edges: the lookup ports south, the rest north, none on the abutting east and west edges
+if {"pin_edges" in $targets} {
+  set problems {}
+  set edges [dict create north 0 south 0 other 0]
+  set lookup_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![llength [$bterm getBPins]]} {
+      lappend problems "pin $name is not placed"
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMax] >= [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] <= [$die yMin]} {
+      set edge south
+    } else {
+      set edge other
+    }
+    dict incr edges $edge
+    set expected north
+    foreach pattern $south_ports {
+      if {[string match $pattern $name]} {
+        set expected south
+      }
+    }
+    if {$edge ne $expected} {
+      lappend problems "pin $name is on the [expr {$edge eq {other} ? {east or west} : $edge}] edge, expected $expected"
+    }
+    if {[string match lookup* $name]} {
+      lappend lookup_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
+    }
+  }
+  set figure [format "%d north, %d south, %d elsewhere" [dict get $edges north] [dict get $edges south] \
+    [dict get $edges other]]
+
+  # Slice: lookup pins west to east in port order
+  if {$design eq "tlbi_slice"} {
+    set order {}
+    foreach port {lookup_req_valid lookup_req_ready lookup_req_data lookup_resp_valid lookup_resp_ready lookup_resp_data} {
+      set bits {}
+      foreach pin $lookup_pins {
+        set name [lindex $pin 1]
+        if {$name eq $port} {
+          lappend bits [list -1 $name]
+        } elseif {[regexp "^${port}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
+          lappend bits [list $index $name]
+        }
+      }
+      lappend order {*}[lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+    }
+    set placed [lmap pin [lsort -integer -index 0 $lookup_pins] {lindex $pin 1}]
+    if {$placed ne $order || [llength $placed] != 164} {
+      lappend problems "lookup pins are not in port order west to east ([llength $placed] pins)"
+      append figure ", lookup pins out of order"
+    } else {
+      append figure ", lookup pins in port order"
+    }
+  }
+
+  # Top: each slice's lookup port under that slice, the slices west to east
+  if {$design eq "tlbi_top"} {
+    set previous ""
+    set edge_problems [llength $problems]
+    foreach index {0 1 2 3} {
+      set slice [$block findInst u_slice$index]
+      if {$slice eq "NULL"} {
+        lappend problems "no instance u_slice$index"
+        continue
+      }
+      set span [$slice getBBox]
+      if {$previous ne "" && [$span xMin] < [$previous xMax]} {
+        lappend problems "u_slice$index is not east of the slice before it"
+      }
+      set previous $span
+      set count 0
+      foreach pin $lookup_pins {
+        lassign $pin x name
+        if {![string match "lookup${index}_*" $name]} {
+          continue
+        }
+        incr count
+        if {$x < [$span xMin] || $x > [$span xMax]} {
+          lappend problems "pin $name is not under u_slice$index"
+        }
+      }
+      if {$count != 164} {
+        lappend problems "lookup$index has $count pins, expected 164"
+      }
+    }
+    if {[llength $problems] > $edge_problems} {
+      append figure ", lookup ports not each under their slice"
+    } else {
+      append figure ", lookup0 to lookup3 under slices 0 to 3"
+    }
+  }
+  show $problems
+  target pin_edges [expr {[llength $problems] ? "FAIL" : "PASS"}] $figure
+}
+
+# Signal pin layers
+if {"pin_layers" in $targets} {
+  set problems {}
+  set highest 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+        if {[$layer getRoutingLevel] > $top_level} {
+          lappend problems "pin [$bterm getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  show $problems
+  target pin_layers [expr {[llength $problems] || !$highest ? "FAIL" : "PASS"}] \
+    "signal pins up to M$highest, limit $top_layer"
+}
+
+# Signal wires: the highest layer, the shapes on M7 and those on M1 to M4 over the sensor
+if {[llength [wanted {wire_layers m7_reserve sensor_routing}]]} {
+  set sensor [$block findInst u_sensor]
+  if {$sensor ne "NULL"} {
+    set site [$sensor getBBox]
+  }
+  set routed_nets 0
+  set highest 0
+  set high_shapes {}
+  set m7_signal {}
+  set over_sensor {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    incr routed_nets
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          set levels [lrepeat 2 [[$shape getTechLayer] getRoutingLevel]]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+          set levels [via_levels [$shape getTechVia]]
+        } else {
+          set levels [via_levels [$shape getVia]]
+        }
+        lassign $levels low high
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+        set highest [expr {max($highest, $high)}]
+        if {$high > $top_level} {
+          lappend high_shapes [format "%s on M%d at %.3f %.3f um" [$net getName] $high \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+        if {$low <= 7 && $high >= 7} {
+          lappend m7_signal [list $x1 $y1 $x2 $y2]
+        }
+        if {$sensor ne "NULL" && $low <= 4 && $x1 < [$site xMax] && $x2 > [$site xMin] \
+          && $y1 < [$site yMax] && $y2 > [$site yMin]} {
+          lappend over_sensor [format "%s on M%d at %.3f %.3f um" [$net getName] $low \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+      }
+    }
+  }
+  if {!$routed_nets} {
+    puts "No signal wires in $stage, so the targets on wires cannot be measured"
+  }
+}
+
+# Signal wire layers
+if {"wire_layers" in $targets} {
+  if {!$routed_nets} {
+    target wire_layers FAIL "no signal wires in $stage"
+  } else {
+    show $high_shapes
+    target wire_layers [expr {[llength $high_shapes] ? "FAIL" : "PASS"}] \
+      "$routed_nets nets routed up to M$highest, limit $top_layer"
+  }
+}
+
+# M7 tracks kept free for the chip's mesh: blocked for routing over the whole height, and crossed by no
+# wire, via or pin of any net
+if {"m7_reserve" in $targets} {
+  set m7 [$tech findLayer M7]
+  set grid [$block findTrackGrid $m7]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+    target m7_reserve FAIL "M7 has no single track pattern"
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set half [expr {[$m7 getWidth] / 2}]
+
+    # Find the tracks that routing blockages cover from the south edge to the north edge
+    array unset spans
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $m7} {
+        continue
+      }
+      set first [expr {max(0, -(-([$box xMin] + $half - $origin) / $step))}]
+      set last [expr {min($count - 1, ([$box xMax] - $half - $origin) / $step)}]
+      for {set index $first} {$index <= $last} {incr index} {
+        lappend spans($index) [list [$box yMin] [$box yMax]]
+      }
+    }
+    array unset blocked
+    foreach index [array names spans] {
+      set reach [$die yMin]
+      foreach span [lsort -integer -index 0 $spans($index)] {
+        lassign $span low high
+        if {$low > $reach} {
+          break
+        }
+        set reach [expr {max($reach, $high)}]
+      }
+      if {$reach >= [$die yMax]} {
+        set blocked($index) 1
+      }
+    }
+
+    # Collect every M7 shape with its net
+    set boxes [lmap box $m7_signal {linsert $box 0 signal}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach shape [supply_shapes $net] {
+        lassign $shape low high
+        if {$low <= 7 && $high >= 7} {
+          lappend boxes [list [$net getName] {*}[lrange $shape 2 end]]
+        }
+      }
+    }
+
+    # Mark the blocked tracks that a shape crosses, and sum the signal wire on them
+    array unset used
+    set crossings [dict create]
+    set signal_length 0
+    set blocked_length 0
+    foreach box $boxes {
+      lassign $box name x1 y1 x2 y2
+      set length [expr {max($x2 - $x1, $y2 - $y1)}]
+      if {$name eq "signal"} {
+        incr signal_length $length
+      }
+      lassign [crossed_tracks $x1 $x2 $origin $step $count] first last
+      set on_blocked 0
+      for {set index $first} {$index <= $last} {incr index} {
+        if {[info exists blocked($index)]} {
+          set on_blocked 1
+          if {![info exists used($index)]} {
+            set used($index) 1
+            dict lappend crossings $name [expr {($origin + $index * $step) / double($dbu)}]
+          }
+        }
+      }
+      if {$on_blocked && $name eq "signal"} {
+        incr blocked_length $length
+      }
+    }
+
+    set free [expr {[array size blocked] - [array size used]}]
+    set verdict [expr {3 * $free >= $count ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      show [lmap {name xs} $crossings {format "%s wires cross %d blocked tracks, from x %.3f to %.3f um" \
+        $name [llength $xs] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]}]
+    }
+    set figure [format "%d of %d M7 tracks free (%.1f%%, at least a third), %d blocked over the full height, %d of those crossed by wires, M7 signal wire %.1f um with %.1f um on blocked tracks" \
+      $free $count [expr {100.0 * $free / $count}] [array size blocked] [array size used] \
+      [expr {double($signal_length) / $dbu}] [expr {double($blocked_length) / $dbu}]]
+    if {!$routed_nets} {
+      append figure " (not routed)"
+    }
+    target m7_reserve $verdict $figure
+  }
+}
+
+# SLVT share of the level's own cells, taps and fill left out
+if {"slvt" in $targets} {
+  set slvt_limit 32.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {!$cells} {
+    target slvt FAIL "no cells"
+  } else {
+    set share [expr {100.0 * $slvt / $cells}]
+    target slvt [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] \
+      [format "%d of %d cells (%.1f%%), limit %.0f%%" $slvt $cells $share $slvt_limit]
+  }
+}
+
+# Sensor
+set sensor_targets [wanted {sensor_centre sensor_halo sensor_routing analog_supply}]
+if {[llength $sensor_targets]} {
+  set sensor [$block findInst u_sensor]
+  if {$sensor eq "NULL"} {
+    foreach name $sensor_targets {
+      target $name FAIL "no instance u_sensor"
+    }
+    set sensor_targets {}
+  }
+}
+
+# Sensor at the centre of the die
+if {"sensor_centre" in $sensor_targets} {
+  set offset_limit 1.0
+  set box [$sensor getBBox]
+  set dx [expr {(([$box xMin] + [$box xMax]) - ([$die xMin] + [$die xMax])) / 2.0 / $dbu}]
+  set dy [expr {(([$box yMin] + [$box yMax]) - ([$die yMin] + [$die yMax])) / 2.0 / $dbu}]
+  target sensor_centre [expr {abs($dx) <= $offset_limit && abs($dy) <= $offset_limit ? "PASS" : "FAIL"}] \
+    [format "u_sensor %.2f um east and %.2f um north of the die's centre, limit %.0f um" $dx $dy $offset_limit]
+}
+
+# No instance within the sensor's halo
+if {"sensor_halo" in $sensor_targets} {
+  set box [$sensor getBBox]
+  set halo [expr {round($sensor_halo * $dbu)}]
+  set problems {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $sensor || ![$inst isPlaced]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMin] < [$box xMax] + $halo && [$other xMax] > [$box xMin] - $halo \
+      && [$other yMin] < [$box yMax] + $halo && [$other yMax] > [$box yMin] - $halo} {
+      lappend problems "[$inst getName] ([[$inst getMaster] getName]) lies in the halo"
+    }
+  }
+  show $problems
+  target sensor_halo [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    [format "instances within %.0f um of u_sensor: %d" $sensor_halo [llength $problems]]
+}
+
+# No signal wire or via on M1 to M4 over the sensor
+if {"sensor_routing" in $sensor_targets} {
+  if {!$routed_nets} {
+    target sensor_routing FAIL "no signal wires in $stage"
+  } else {
+    show $over_sensor
+    target sensor_routing [expr {[llength $over_sensor] ? "FAIL" : "PASS"}] \
+      "signal shapes on M1 to M4 over u_sensor: [llength $over_sensor]"
+  }
+}
+
+# Analog supply apart from the core supply: the sensor alone on VDDA and VSSA, and no analog shape touching
+# a shape of another supply
+if {"analog_supply" in $sensor_targets} {
+  set connections {}
+  set contacts {}
+  set analog_shapes {}
+  set nets_found 1
+  foreach name {VDD VSS VDDA VSSA} {
+    set supply($name) [$block findNet $name]
+    if {$supply($name) eq "NULL"} {
+      lappend connections "no net $name"
+      set nets_found 0
+    }
+  }
+  foreach name {VDDA VSSA} {
+    set iterm [$sensor findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      lappend connections "u_sensor/$name is not connected"
+    } elseif {[[$iterm getNet] getName] ne $name} {
+      lappend connections "u_sensor/$name is on [[$iterm getNet] getName]"
+    }
+    if {$supply($name) eq "NULL"} {
+      continue
+    }
+    foreach other [$supply($name) getITerms] {
+      if {[$other getInst] ne $sensor || [[$other getMTerm] getName] ne $name} {
+        lappend connections "[[$other getInst] getName]/[[$other getMTerm] getName] is on $name"
+      }
+    }
+    if {![llength [$supply($name) getBTerms]]} {
+      lappend connections "$name has no pin"
+    }
+    set shapes($name) [supply_shapes $supply($name)]
+    lappend analog_shapes {*}$shapes($name)
+  }
+
+  # Compare each analog shape with the shapes of the other supplies in the analog grid's area
+  if {$nets_found && [llength $analog_shapes]} {
+    set left [tcl::mathfunc::min {*}[lmap shape $analog_shapes {lindex $shape 2}]]
+    set bottom [tcl::mathfunc::min {*}[lmap shape $analog_shapes {lindex $shape 3}]]
+    set right [tcl::mathfunc::max {*}[lmap shape $analog_shapes {lindex $shape 4}]]
+    set top [tcl::mathfunc::max {*}[lmap shape $analog_shapes {lindex $shape 5}]]
+    foreach {analog others} {VDDA {VDD VSS VSSA} VSSA {VDD VSS}} {
+      foreach other $others {
+        foreach shape [supply_shapes $supply($other)] {
+          lassign $shape low high x1 y1 x2 y2
+          if {$x1 > $right || $x2 < $left || $y1 > $top || $y2 < $bottom} {
+            continue
+          }
+          foreach mine $shapes($analog) {
+            lassign $mine my_low my_high my_x1 my_y1 my_x2 my_y2
+            if {$my_low <= $high && $low <= $my_high && $my_x1 <= $x2 && $x1 <= $my_x2 && $my_y1 <= $y2 && $y1 <= $my_y2} {
+              lappend contacts [format "%s touches %s on M%d at %.3f %.3f um" $analog $other [expr {max($low, $my_low)}] \
+                [expr {max($x1, $my_x1) / double($dbu)}] [expr {max($y1, $my_y1) / double($dbu)}]]
+            }
+          }
+        }
+      }
+    }
+  } else {
+    lappend connections "no VDDA or VSSA shapes to compare"
+  }
+  show [concat $connections $contacts]
+  target analog_supply [expr {[llength $connections] || [llength $contacts] ? "FAIL" : "PASS"}] \
+    [format "%d VDDA and VSSA shapes, %d touching another supply, %d wrong connections" \
+      [llength $analog_shapes] [llength $contacts] [llength $connections]]
+}
+
+# Clock insertion delay and skew at the level's own registers at SS, only printed as the flow's stage
+# summary gives them. Flat timing gives the figures across the levels.
+if {"clock" in $targets} {
+  set report [expr {[info exists ::env(CHECK_SUMMARY)] ? $::env(CHECK_SUMMARY) : ""}]
+  if {$report eq "" || ![file readable $report]} {
+    target clock FAIL "no stage summary '$report'"
+  } else {
+    set found 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^(\S+) ss: (\d+) registers, latency (\S+) to (\S+) ps, mean \S+ ps, spread (\S+) ps$} $line \
+        -> clock registers early late spread]} {
+        target "clock $clock" REPORT "insertion $early to $late ps, skew $spread ps at SS over $registers registers"
+        incr found
+      }
+    }
+    close $stream
+    if {!$found} {
+      target clock FAIL "no clock latency at SS in $report"
+    }
+  }
+}
+
+if {[info exists standalone]} {
+  if {$target_failures} {
+    puts "TARGETS FAIL: $target_failures failed"
+    exit 1
+  }
+  puts "TARGETS PASS"
+}
