@@ -7,11 +7,14 @@ TARGETS_FLOW ?= $(CURDIR)/build/flow
 TARGETS_OUT = $(CURDIR)/build/targets
 targets_stage = $(or $(TARGETS_STAGE_$(1)),$(TARGETS_STAGE))
 
+# The partitions' final databases may come from their ECO variant
+targets_variant = $(or $(FINAL_VARIANT_$(1)),base)
+
 # The stage summary of global routing drops the step's number
 check_targets = mkdir -p $(TARGETS_OUT) && set -o pipefail && \
   CHECK_DESIGN=tlbi_$(1) \
-  CHECK_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/base/$(call targets_stage,$(1)).odb \
-  CHECK_SUMMARY=$(TARGETS_FLOW)/$(1)/reports/asap7/tlbi_$(1)/base/$(subst 5_1_grt,5_grt,$(call targets_stage,$(1)))_summary.rpt \
+  CHECK_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/$(call targets_variant,$(1))/$(call targets_stage,$(1)).odb \
+  CHECK_SUMMARY=$(TARGETS_FLOW)/$(1)/reports/asap7/tlbi_$(1)/$(call targets_variant,$(1))/$(subst 5_1_grt,5_grt,$(call targets_stage,$(1)))_summary.rpt \
   openroad -no_splash -threads 1 -exit scripts/check_targets.tcl | tee $(TARGETS_OUT)/tlbi_$(1)_$(call targets_stage,$(1)).log
 
 .PHONY: check-targets-slice check-targets-root check-targets-top check-targets-cases
@@ -24,5 +27,5 @@ check-targets-top:
 
 # Each case breaks one target of a good database and must fail on it
 check-targets-cases:
-	TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
+	FINAL_VARIANT_slice=$(FINAL_VARIANT_slice) FINAL_VARIANT_root=$(FINAL_VARIANT_root) TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
 	  TARGETS_STAGE_root=$(TARGETS_STAGE_root) TARGETS_STAGE_top=$(TARGETS_STAGE_top) tests/cases/targets/run.sh

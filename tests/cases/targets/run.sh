@@ -18,9 +18,11 @@ miss() {
 for level in slice root top; do
   stage_variable=TARGETS_STAGE_$level
   stage=${!stage_variable:-${TARGETS_STAGE:-6_final}}
+  variant_variable=FINAL_VARIANT_$level
+  variant=${!variant_variable:-base}
   export CHECK_DESIGN=tlbi_$level
-  export CHECK_ODB=$flow/$level/results/asap7/tlbi_$level/base/$stage.odb
-  export CHECK_SUMMARY=$flow/$level/reports/asap7/tlbi_$level/base/${stage/5_1_grt/5_grt}_summary.rpt
+  export CHECK_ODB=$flow/$level/results/asap7/tlbi_$level/$variant/$stage.odb
+  export CHECK_SUMMARY=$flow/$level/reports/asap7/tlbi_$level/$variant/${stage/5_1_grt/5_grt}_summary.rpt
   mkdir -p "$out/$level"
 
   # Check the good database first, so that each case can be held to a target that passes there
