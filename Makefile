@@ -32,6 +32,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/flat.mk
 
 # Continuous integration: each level's function checks, the slice through global placement with
 # its flow checks, early sign-off of every level, and the floorplan check on the legalized slice. The flow's own make runs one job at a

@@ -1,0 +1,25 @@
+# Flat timing across the levels
+
+# Each level's netlist and parasitics come from its sign-off output (FLAT_SLICE, FLAT_ROOT and FLAT_TOP
+# override the folders). One sta session a mode and corner, two side by side, one thread each.
+FLAT_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLAT_RUNS = func-ss func-ff shift-ss shift-ff
+FLAT_TARGETS = $(addprefix flat-timing-,$(FLAT_RUNS))
+
+.PHONY: flat-timing flat-timing-cases $(FLAT_TARGETS)
+flat-timing:
+	@$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -k -j2 $(FLAT_TARGETS); \
+	status=$$?; \
+	echo "flat timing: summary"; \
+	for run in $(subst -,_,$(FLAT_RUNS)); do \
+	  grep -h -E ': [0-9]+ s, (setup|hold) WNS|s, peak|: (PASS|FAIL)$$' build/flat/$$run/flat_timing.log 2> /dev/null || \
+	    echo "flat timing $$run: no log"; \
+	done; \
+	exit $$status
+
+$(FLAT_TARGETS): flat-timing-%:
+	scripts/flat_timing.sh $(subst -, ,$*)
+
+# Bad inputs, each of which must fail
+flat-timing-cases:
+	tests/cases/flat_timing/run.sh

@@ -1,0 +1,3 @@
+# A misspelled command
+
+set_clock_uncertanity -setup 30 [all_clocks]
