@@ -7,9 +7,9 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 cases=tests/cases/flat_timing
 build=${FLAT_CASES_OUT:-build/flat/cases}
-slice=${FLAT_SLICE:-build/signoff_tlbi_slice}
-partition=${FLAT_ROOT:-build/signoff_tlbi_root}
-top=${FLAT_TOP:-build/signoff_tlbi_top}
+slice=${FLAT_SLICE:-build/signoff/tlbi_slice}
+partition=${FLAT_ROOT:-build/signoff/tlbi_root}
+top=${FLAT_TOP:-build/signoff/tlbi_top}
 func_sdc="constraints/tlbi_top_func.sdc constraints/tlbi_top_crossings.sdc"
 rm -rf "$build"
 mkdir -p "$build"
