@@ -86,9 +86,15 @@ root-base:
 	$(call orfs,tlbi_root,root) finish
 slice-eco:
 	$(call orfs,tlbi_slice,slice) finish
-	$(call partition_eco,tlbi_slice,slice)
+	$(MAKE) --no-print-directory $(call eco_results,tlbi_slice,slice)/6_final.gds
 root-eco:
 	$(call orfs,tlbi_root,root) finish
+	$(MAKE) --no-print-directory $(call eco_results,tlbi_root,root)/6_final.gds
+
+# The ECO runs again when the base's filled database or the ECO script is newer than its GDS
+$(call eco_results,tlbi_slice,slice)/6_final.gds: $(call flow_results,tlbi_slice,slice)/6_1_fill.odb flow/common/eco.tcl
+	$(call partition_eco,tlbi_slice,slice)
+$(call eco_results,tlbi_root,root)/6_final.gds: $(call flow_results,tlbi_root,root)/6_1_fill.odb flow/common/eco.tcl
 	$(call partition_eco,tlbi_root,root)
 
 # Views for the top, from the finished partition: abstract, netlist, parasitics, GDS, and a timing model a corner
