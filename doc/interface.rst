@@ -347,7 +347,7 @@ Each domain has its own reset, and a reset of one domain leaves the other two ru
    * - ``ref_rst_n``
      - Marks the sensor codes stale until the next capture. ``SENSOR_CFG`` is sent again from ``hclk``.
 
-``rst_n`` and ``ref_rst_n`` may fall at any time and are synchronized inside the top. Every ``clk`` port is idle (every ready and valid output low) from the sixth ``clk`` edge after ``rst_n`` falls until after ``rst_n`` rises. A transfer in the cycles before that may be lost. After ``rst_n`` rises the ready outputs rise within 8 cycles, and a transfer in the first cycle of ready is taken. ``hresetn`` is sampled at ``hclk`` edges, and a transfer in the first ``hclk`` cycle after it rises is taken. A reset of any length, down to one cycle of its own clock, reaches the other domains: the crossing holds its indication until the other side has acknowledged it, and register writes made meanwhile are sent after that.
+``rst_n`` and ``ref_rst_n`` may fall at any time and are synchronized inside the top. Every ``clk`` port is idle (every ready and valid output low) from the sixth ``clk`` edge after ``rst_n`` falls until after ``rst_n`` rises. Before that edge, and from power-up, the outputs are undefined, and a transfer may be lost or may be a spurious one that you must ignore. After ``rst_n`` rises the ready outputs rise within 8 cycles, and a transfer in the first cycle of ready is taken. ``hresetn`` is sampled at ``hclk`` edges, and a transfer in the first ``hclk`` cycle after it rises is taken. A reset of any length, down to one cycle of its own clock, reaches the other domains: the crossing holds its indication until the other side has acknowledged it, and register writes made meanwhile are sent after that.
 
 Partition ports
 ---------------

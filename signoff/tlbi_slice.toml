@@ -24,6 +24,17 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Reserved bits of the lookup port, as the interface gives them
+[[allow]]
+what = "constant_output"
+names = ["lookup_resp_data[60]", "lookup_resp_data[61]", "lookup_resp_data[62]", "lookup_resp_data[63]"]
+reason = "bits 63:60 of a lookup response are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["lookup_req_data[84]", "lookup_req_data[85]", "lookup_req_data[86]", "lookup_req_data[87]", "lookup_req_data[88]", "lookup_req_data[89]", "lookup_req_data[90]", "lookup_req_data[91]", "lookup_req_data[92]", "lookup_req_data[93]", "lookup_req_data[94]", "lookup_req_data[95]"]
+reason = "bits 95:84 of a lookup request are reserved and ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

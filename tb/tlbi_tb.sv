@@ -672,9 +672,12 @@ module tlbi_tb;
     next_fill_slice = 2'(current_fill.slice);
     next_fill_data = current_fill.word;
 
-    // Lookup ports
+    // Lookup ports. While rst_n is low a response port may show anything until it goes idle,
+    // and from power-up the reset reaches the slices only after its synchronizer.
     for (int port = 0; port < PORTS; port++) begin
-      if (resp_valid[port]) begin
+      if (!rst_n) begin
+        resp_seen[port] = 1'b0;
+      end else if (resp_valid[port]) begin
         if (!resp_seen[port]) begin
           resp_seen[port] = 1'b1;
           resp_first[port] = resp_data[port];

@@ -39,10 +39,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup at SS and hold at SS and FF by sizing and new buffers, keeping every existing buffer,
-# because a removed buffer leaves wires that no pin ends
+# Repair slew and capacitance on the extracted wires, which the flow's estimate put lower, then setup
+# at SS and hold at SS and FF. Keep every existing buffer, because a removed one leaves wires that no pin ends.
 remove_fillers
 global_route -start_incremental
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 detailed_placement
