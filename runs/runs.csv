@@ -18,3 +18,10 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,slice,21da7da,place,70.2,0.0,-9.3,,,3329.5,23644,CI clone run after the fill-path change of 97fd511; worst path now rst_n into u_entries/plru; SLVT 25.6%; floorplan check pass
 012,slice,97fd511+,cts,33.9,0.0,10.0,,,,25601,memories on the register tree; register latency 277.8 to 301.3 ps at SS; SLVT 23.9%
 012,root,3121bee,cts,158.0,0.0,10.0,,,,16870,clock gates split by 40 um region; register latency 230.9 to 279.9 ps at SS; SLVT 14.2%
+020,top,7776a52+,place,86.5,0.0,,,,,,grid rebuilt (M7 pairs beside the mesh bands; M8 and M9 1.8 um at 5.6 um; three analog rows a net): IR estimate VDD 1.24% VSS 1.35% VDDA 1.33% VSSA 1.02%; partition views from the partitions' clock-tree databases
+020,top,7776a52+,cts,0.7,0.0,9.7,,,2127.1,15288,partition clock branches balanced to the registers' mean; 62 delay cells on the sensor's cfg inputs; 887 hold buffers; clk latency 469.0 to 494.9 ps at SS
+020,top,7776a52+,grt,0.6,0.0,10.2,0,,2189.0,15548,M4 to M7 derated 10%: 11 extra iterations; partitions 30 to 48 ps early on global-route parasitics; clock slew 96.2 ps at SS on one split-off register
+013,slice,9fc9529,grt,1.4,0.0,10.0,0,,3604.8,25745,memories' clock buffers sized to the mean; arrays two rows apart; 8 threads from the router on
+013,slice,9fc9529,route,-9.9,-9.9,-3.8,0,0,3604.8,25745,detailed routing converged in five passes and 75 minutes
+013,slice,dd16e3c,eco,25.7,0.0,9.7,0,0,3607.1,25767,ECO on the routed database: 10 cells resized and 5 hold buffers; 102 nets rerouted
+013,slice,dd16e3c,signoff,25.7,0.0,4.9,0,0,3607.1,25767,SIGNOFF FAIL: gatesim (bench read responses in reset); structure (reserved bits unlisted); electrical (36 slew pins); record
