@@ -6,7 +6,7 @@ FLOW_CORES ?= 4
 # Detailed routing is most of a partition's run time, so it alone runs on more threads.
 # Both counts are fixed, because the router's result depends on the thread count.
 ROUTE_CORES_slice ?= 8
-ROUTE_CORES_root ?= 4
+ROUTE_CORES_root ?= 6
 FLOW_BUILD = $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.

@@ -18,7 +18,11 @@ export CORE_AREA = 1.08 1.08 127.872 56.43
 # The root's cells fill 60% of the area beside its register files, twice the slice's share.
 # Its tree is built from smaller buffers than the BUFx24 that the tree builder picks alone,
 # and global routing leaves more of M2 and M3 to pin access.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder gives each of the root's 270 trees (one a clock gate) a double-spacing rule on its
+# upper nets, 542 nets in all against the slice's 51, and the detailed router then needed 95 minutes for
+# its first pass and more for its second. The trees are built without those rules.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -apply_ndr none
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
 # Spread the cells over the whole core. At the stock density of 0.60 they formed a block around the
