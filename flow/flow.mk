@@ -63,39 +63,41 @@ root-route:
 root-finish:
 	$(call orfs,tlbi_root,root) finish
 
-# Timing ECO on the routed partition, as a flow variant of its own that starts from the base's
-# filled database and extraction, and ends in its own 6_final database and GDS
-eco_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/eco
-partition_eco = rm -rf $(call eco_results,$(1),$(2)) && mkdir -p $(call eco_results,$(1),$(2)) && \
-  cp $(call flow_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/5_route.odb && \
-  cp $(call flow_results,$(1),$(2))/6_1_fill.sdc $(call eco_results,$(1),$(2))/5_route.sdc && \
-  $(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-    RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call flow_results,$(1),$(2))/6_final.spef run && \
-  test -s $(call eco_results,$(1),$(2))/6_1_fill.odb && \
-  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+# Timing ECO on the routed partition. Each round is a flow variant of its own that starts from the
+# previous variant's filled database and extraction, and ends in its own 6_final database and GDS.
+variant_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/$(3)
+partition_eco = rm -rf $(call variant_results,$(1),$(2),$(4)) && mkdir -p $(call variant_results,$(1),$(2),$(4)) && \
+  cp $(call variant_results,$(1),$(2),$(3))/6_1_fill.odb $(call variant_results,$(1),$(2),$(4))/5_route.odb && \
+  cp $(call variant_results,$(1),$(2),$(3))/6_1_fill.sdc $(call variant_results,$(1),$(2),$(4))/5_route.sdc && \
+  $(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=$(4) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+    RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call variant_results,$(1),$(2),$(3))/6_final.spef run && \
+  test -s $(call variant_results,$(1),$(2),$(4))/6_1_fill.odb && \
+  $(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report do-gds
 
-# The final database of each partition: the ECO's, or the base flow's where no ECO is needed
-FINAL_VARIANT_slice ?= eco
+# The final database of each partition: the last ECO round's, or the base flow's where no ECO is needed.
+# The slice's first round repairs slew and timing, and its second repairs timing on the first's extraction,
+# because the first round's new nets have no parasitics until they are routed.
+FINAL_VARIANT_slice ?= eco2
 FINAL_VARIANT_root ?= base
-final_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/$(FINAL_VARIANT_$(2))
+final_results = $(call variant_results,$(1),$(2),$(FINAL_VARIANT_$(2)))
 
-.PHONY: slice-base root-base slice-eco root-eco
+.PHONY: slice-base root-base slice-eco slice-eco2
 slice-base:
 	$(call orfs,tlbi_slice,slice) finish
 root-base:
 	$(call orfs,tlbi_root,root) finish
-slice-eco:
-	$(call orfs,tlbi_slice,slice) finish
-	$(MAKE) --no-print-directory $(call eco_results,tlbi_slice,slice)/6_final.gds
-root-eco:
-	$(call orfs,tlbi_root,root) finish
-	$(MAKE) --no-print-directory $(call eco_results,tlbi_root,root)/6_final.gds
+slice-eco: slice-base
+	$(MAKE) --no-print-directory $(call variant_results,tlbi_slice,slice,eco)/6_final.gds
+slice-eco2: slice-eco
+	$(MAKE) --no-print-directory $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds
 
-# The ECO runs again when the base's filled database or the ECO script is newer than its GDS
-$(call eco_results,tlbi_slice,slice)/6_final.gds: $(call flow_results,tlbi_slice,slice)/6_1_fill.odb flow/common/eco.tcl
-	$(call partition_eco,tlbi_slice,slice)
-$(call eco_results,tlbi_root,root)/6_final.gds: $(call flow_results,tlbi_root,root)/6_1_fill.odb flow/common/eco.tcl
-	$(call partition_eco,tlbi_root,root)
+# A round runs again when its source or the ECO script is newer than its GDS
+$(call variant_results,tlbi_slice,slice,eco)/6_final.gds: $(call variant_results,tlbi_slice,slice,base)/6_1_fill.odb \
+  flow/common/eco.tcl
+	$(call partition_eco,tlbi_slice,slice,base,eco)
+$(call variant_results,tlbi_slice,slice,eco2)/6_final.gds: $(call variant_results,tlbi_slice,slice,eco)/6_final.gds \
+  flow/common/eco.tcl
+	$(call partition_eco,tlbi_slice,slice,eco,eco2)
 
 # Views for the top, from the finished partition: abstract, netlist, parasitics, GDS, and a timing model a corner
 VIEW_BUILD = $(CURDIR)/build/views
