@@ -25,3 +25,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,slice,9fc9529,route,-9.9,-9.9,-3.8,0,0,3604.8,25745,detailed routing converged in five passes and 75 minutes
 013,slice,dd16e3c,eco,25.7,0.0,9.7,0,0,3607.1,25767,ECO on the routed database: 10 cells resized and 5 hold buffers; 102 nets rerouted
 013,slice,dd16e3c,signoff,25.7,0.0,4.9,0,0,3607.1,25767,SIGNOFF FAIL: gatesim (bench read responses in reset); structure (reserved bits unlisted); electrical (36 slew pins); record
+014,root,9fc9529,route,,,,0,,3609.6,16806,density 0.53; first pass of detailed routing 94 minutes with 9446 violations; stopped in the second pass
+014,root,0b06f52,grt,136.2,0.0,10.0,0,,3609.6,16806,trees without non-default rules; 1220 hold buffers
+014,root,0b06f52,route,145.1,0.0,3.2,0,0,3607.3,16787,detailed routing in seven passes and 20 minutes on 6 threads; SLVT 14.1%
