@@ -24,12 +24,6 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# Reserved bits of a command, as the interface gives them
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
-reason = "command bits 15:7 and 127:120 are reserved and ignored"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
