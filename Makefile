@@ -77,7 +77,7 @@ SIGNOFF_STEPS_DIR = build/signoff_steps
 SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views signoff-top \
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
-  flat-timing ir-split four-state
+  flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases
 
 .PHONY: signoff signoff-slice signoff-root signoff-top ir-split
 signoff:
