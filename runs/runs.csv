@@ -28,3 +28,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,root,9fc9529,route,,,,0,,3609.6,16806,density 0.53; first pass of detailed routing 94 minutes with 9446 violations; stopped in the second pass
 014,root,0b06f52,grt,136.2,0.0,10.0,0,,3609.6,16806,trees without non-default rules; 1220 hold buffers
 014,root,0b06f52,route,145.1,0.0,3.2,0,0,3607.3,16787,detailed routing in seven passes and 20 minutes on 6 threads; SLVT 14.1%
+016,root,a63946c,signoff,144.2,0.0,4.4,0,0,3607.3,16787,SIGNOFF PASS; IR 0.34%; skew 64.8 ps; previous run failed structure only on an allowance that matched nothing

@@ -1,0 +1,41 @@
+name,figure,value
+tlbi_root,bench_discarded_fill_pct,19.5
+tlbi_root,bench_fill_rate_pct,50
+tlbi_root,bench_full_scan_cycles,511
+tlbi_root,bench_hit_latency_cycles,7
+tlbi_root,bench_lookup_fill_rate_pct,100
+tlbi_root,bench_lookup_rate_pct,100
+tlbi_root,bench_walk_lookup_rate_pct,50
+tlbi_root,bench_warm_lookup_fill_rate_pct,99.7
+tlbi_root,cell_area_um2,3607.28
+tlbi_root,core_area_um2,7017.94
+tlbi_root,die_area_um2,7416.03
+tlbi_root,excepted_endpoints,0
+tlbi_root,exceptions,2
+tlbi_root,hold_slack_ns,0.004437
+tlbi_root,period_ns,1
+tlbi_root,power_mw,18.4902
+tlbi_root,setup_slack_ns,0.144194
+tlbi_root,synth_cells,13266
+tlbi_root,timed_endpoints,26618
+tlbi_root,wire_length_um,152424
+tlbi_slice,bench_discarded_fill_pct,19.5
+tlbi_slice,bench_fill_rate_pct,50
+tlbi_slice,bench_full_scan_cycles,511
+tlbi_slice,bench_hit_latency_cycles,7
+tlbi_slice,bench_lookup_fill_rate_pct,100
+tlbi_slice,bench_lookup_rate_pct,100
+tlbi_slice,bench_walk_lookup_rate_pct,50
+tlbi_slice,bench_warm_lookup_fill_rate_pct,99.7
+tlbi_slice,cell_area_um2,3607.98
+tlbi_slice,core_area_um2,16690.9
+tlbi_slice,die_area_um2,17373
+tlbi_slice,excepted_endpoints,0
+tlbi_slice,exceptions,2
+tlbi_slice,hold_slack_ns,0.002794
+tlbi_slice,period_ns,1
+tlbi_slice,power_mw,62.4324
+tlbi_slice,setup_slack_ns,-0.007724
+tlbi_slice,synth_cells,24084
+tlbi_slice,timed_endpoints,17054
+tlbi_slice,wire_length_um,200986
