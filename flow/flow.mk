@@ -195,7 +195,7 @@ flow-pictures:
 	$(call layout_picture,tlbi_root,root)
 
 # Routed layout pictures
-routed_picture = LAYOUT_ODB=$(call flow_results,$(1),$(2))/6_final.odb LAYOUT_RESOLUTION=$(3) \
+routed_picture = LAYOUT_ODB=$(call final_results,$(1),$(2))/6_final.odb LAYOUT_RESOLUTION=$(3) \
   LAYOUT_PNG=$(FLOW_BUILD)/$(2)/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
   openroad -no_splash -exit flow/common/save_layout.tcl && \
   convert $(FLOW_BUILD)/$(2)/$(1)_routed.png -colors 16 PNG8:doc/images/$(1)_routed.png
@@ -203,5 +203,5 @@ routed_picture = LAYOUT_ODB=$(call flow_results,$(1),$(2))/6_final.odb LAYOUT_RE
 .PHONY: routed-pictures
 routed-pictures:
 	mkdir -p doc/images
-	$(call routed_picture,tlbi_slice,slice,0.25)
-	$(call routed_picture,tlbi_root,root,0.25)
+	$(call routed_picture,tlbi_slice,slice,0.12)
+	$(call routed_picture,tlbi_root,root,0.12)
