@@ -203,5 +203,5 @@ routed_picture = LAYOUT_ODB=$(call final_results,$(1),$(2))/6_final.odb LAYOUT_R
 .PHONY: routed-pictures
 routed-pictures:
 	mkdir -p doc/images
-	$(call routed_picture,tlbi_slice,slice,0.12)
+	$(call routed_picture,tlbi_slice,slice,0.25)
 	$(call routed_picture,tlbi_root,root,0.12)
