@@ -204,7 +204,7 @@ North is up. The four slices stand in a row along the south edge, all in R0, wit
      - 8 south band + 247.86 slice + 10 gap + 57.51 root + 10 north strip for the command stage
      - 333.37 um
 
-The outline is 1.05:1. The north band is 77.5 um high rather than the planned 52 um, because the root at 54% is 57.5 um high and the command stage needs rows between the pins and the root. In each slice the SRAMs stand in two columns of four along the west and east edges with their pins facing the logic between them (the west column is mirrored), with the tag arrays nearest the walker and the valid-bit flops. The root's two register files stand side by side at its north edge.
+The outline is 1.05:1. It is set by the partitions at 54%, the channels and the spine, not by the top's own logic. Of the die's 116,802 um2 the partitions take 76,908 um2 (four slices of 17,373 and the root's 7,416), which leaves 39,894 um2 to the top. The top's own cells take 2,190 um2 of it after the clock tree (run 020) and the sensor 1,600 um2, so the top's area is mostly the channels, the spine and the north band that the partitions' sizes and pin edges call for. The north band is 77.5 um high rather than the planned 52 um, because the root at 54% is 57.5 um high and the command stage needs rows between the pins and the root. In each slice the SRAMs stand in two columns of four along the west and east edges with their pins facing the logic between them (the west column is mirrored), with the tag arrays nearest the walker and the valid-bit flops. The root's two register files stand side by side at its north edge.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, and the first 10 um of every 30 um of M7 is a routing blockage over the whole die, which keeps a third of the M7 tracks free for the chip mesh in bands wide enough for its buses. M8 and M9 carry only power. The sensor has a 5 um placement halo and an M1 to M4 routing blockage over its body.
 
