@@ -9,16 +9,33 @@ ABSTRACT_DIR = $(CURDIR)/build/abstracts
 # DFFHQx4 has no scan twin, and yosys would map every flop to it.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Partition views. The top takes the final views of the routed partitions (make slice-views root-views) unless a
+# stage is named for abstracts written here, as CI does with ABSTRACT_STAGE_slice=3_3_place_gp, for example.
+TOP_VIEWS ?= $(if $(ABSTRACT_STAGE_slice)$(ABSTRACT_STAGE_root),abstracts,final)
+ifeq ($(TOP_VIEWS),final)
+SLICE_VIEW_DIR = $(CURDIR)/build/views/tlbi_slice
+ROOT_VIEW_DIR = $(CURDIR)/build/views/tlbi_root
+else ifeq ($(TOP_VIEWS),abstracts)
+SLICE_VIEW_DIR = $(ABSTRACT_DIR)
+ROOT_VIEW_DIR = $(ABSTRACT_DIR)
+else
+$(error TOP_VIEWS is final or abstracts, not $(TOP_VIEWS))
+endif
+TOP_VIEW_FILES = $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(SLICE_VIEW_DIR)/tlbi_slice$(view) $(ROOT_VIEW_DIR)/tlbi_root$(view))
+
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tlbi_top/config.mk \
   WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(TOP_CORES) \
-  ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  TOP_VIEWS=$(TOP_VIEWS) \
+  SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+  ROOT_VIEW_DIR=$(ROOT_VIEW_DIR) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 top_results = $(TOP_BUILD)/results/asap7/tlbi_top/base
+top_logs = $(TOP_BUILD)/logs/asap7/tlbi_top/base
 
-# Partition views from each partition's placed database, one corner a session
-# CI takes the views from earlier stages: ABSTRACT_STAGE_slice=3_3_place_gp, for example
+# Abstracts from each partition's database at a stage, one corner a session. A stage from the clock tree on
+# (ABSTRACT_STAGE_slice=4_cts) gives the clock pin the tree's insertion delay.
 partition_placed = $(CURDIR)/build/flow/$(1)/results/asap7/tlbi_$(1)/base/$(or $(ABSTRACT_STAGE_$(1)),3_place).odb
 abstract_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tlbi_$(1)/config.mk \
@@ -32,13 +49,13 @@ abstract_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ABSTRACT_DIR=$(ABSTRACT_DIR) \
   run
 
-# The views come from the functional budgets without set_driving_cell, and with scan_en free so that
-# the scan arcs are in the model too
+# The abstracts come from the functional budgets less the input drivers and the partition's own derates, as the
+# final views do, and with scan_en free so that the scan arcs are in the model too
 $(ABSTRACT_DIR)/tlbi_%.sdc: constraints/tlbi_%_func.sdc
 	mkdir -p $(ABSTRACT_DIR)
-	{ grep -v '^set_driving_cell' $<; echo 'unset_case_analysis [get_ports scan_en]'; } > $@
+	{ grep -v -e '^set_driving_cell' -e '^set_timing_derate' $<; echo 'unset_case_analysis [get_ports scan_en]'; } > $@
 
-define partition_views
+define partition_abstracts
 $(ABSTRACT_DIR)/tlbi_$(1).lef $(ABSTRACT_DIR)/tlbi_$(1)_ss.lib &: $(ABSTRACT_DIR)/tlbi_$(1).sdc $(call partition_placed,$(1))
 	$$(call abstract_session,$(1),ss)
 $(ABSTRACT_DIR)/tlbi_$(1)_tt.lib: $(ABSTRACT_DIR)/tlbi_$(1).sdc $(call partition_placed,$(1))
@@ -46,40 +63,72 @@ $(ABSTRACT_DIR)/tlbi_$(1)_tt.lib: $(ABSTRACT_DIR)/tlbi_$(1).sdc $(call partition
 $(ABSTRACT_DIR)/tlbi_$(1)_ff.lib: $(ABSTRACT_DIR)/tlbi_$(1).sdc $(call partition_placed,$(1))
 	$$(call abstract_session,$(1),ff)
 endef
-$(foreach name,slice root,$(eval $(call partition_views,$(name))))
+$(foreach name,slice root,$(eval $(call partition_abstracts,$(name))))
 
 TOP_ABSTRACTS = $(foreach name,slice root,$(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(ABSTRACT_DIR)/tlbi_$(name)$(view)))
 
 .PHONY: top-abstracts
 top-abstracts: $(TOP_ABSTRACTS)
 
+# The final views are written by each partition's own flow
+$(CURDIR)/build/views/tlbi_slice/% $(CURDIR)/build/views/tlbi_root/%:
+	@echo "$@ is missing: make slice-views root-views writes the partitions' final views"
+	@exit 1
+
 # Stages of the top
-.PHONY: top-synth top-floorplan top-place
-top-synth: $(TOP_ABSTRACTS)
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish
+top-synth: $(TOP_VIEW_FILES)
 	$(top_orfs) synth
 top-floorplan: top-synth
 	$(top_orfs) floorplan
 top-place: top-floorplan
 	$(top_orfs) place
+top-cts: top-place
+	$(top_orfs) cts
+top-grt: top-cts
+	$(top_orfs) grt
+top-route: top-grt
+	$(top_orfs) route
+top-finish: top-route
+	$(top_orfs) finish
 
 # Restart the top from one stage
-.PHONY: top-clean-synth top-clean-floorplan top-clean-place top-clean-abstracts
+.PHONY: top-clean-synth top-clean-floorplan top-clean-place top-clean-cts top-clean-route top-clean-finish top-clean-abstracts
 top-clean-synth:
-	$(top_orfs) clean_synth clean_floorplan clean_place
+	$(top_orfs) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 top-clean-floorplan:
-	$(top_orfs) clean_floorplan clean_place
+	$(top_orfs) clean_floorplan clean_place clean_cts clean_route clean_finish
 top-clean-place:
-	$(top_orfs) clean_place
+	$(top_orfs) clean_place clean_cts clean_route clean_finish
+top-clean-cts:
+	$(top_orfs) clean_cts clean_route clean_finish
+top-clean-route:
+	$(top_orfs) clean_route clean_finish
+top-clean-finish:
+	$(top_orfs) clean_finish
 top-clean-abstracts:
 	rm -rf $(ABSTRACT_DIR)
 
-# Static IR estimate of the floorplan's grid, with the cells as placed, at the typical corner
+# Hand-off views of the top: abstract, netlist, parasitics a corner, constraints a mode, and the GDS
+TOP_VIEW_BUILD = $(CURDIR)/build/views/tlbi_top
+top_view_session = $(top_orfs) RUN_SCRIPT=$(CURDIR)/flow/tlbi_top/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(2) \
+  VIEW_ODB=$(top_results)/6_final.odb VIEW_DIR=$(TOP_VIEW_BUILD) VIEW_CORNERS='ss tt ff' VIEW_MODE=$(2) run
+
+.PHONY: top-views
+top-views: top-finish
+	$(call top_view_session,views,)
+	$(call top_view_session,views_sdc,func)
+	$(call top_view_session,views_sdc,shift)
+	cp $(top_results)/6_final.gds $(TOP_VIEW_BUILD)/tlbi_top.gds
+
+# Static IR estimate of the grid, with the cells as placed, at the typical corner
 TOP_SENSOR_DIR ?= $(CURDIR)/views
+IR_STAGE ?= 3_place
 .PHONY: top-ir
 top-ir:
 	$(top_orfs) RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_ODB=$(top_results)/3_place.odb IR_SDC=$(top_results)/3_place.sdc IR_SUPPLY=0.7 \
-	  IR_OUT=$(TOP_BUILD)/ir IR_LIBS="$(ABSTRACT_DIR)/tlbi_slice_tt.lib $(ABSTRACT_DIR)/tlbi_root_tt.lib \
+	  IR_ODB=$(top_results)/$(IR_STAGE).odb IR_SDC=$(top_results)/$(IR_STAGE).sdc IR_SUPPLY=0.7 \
+	  IR_OUT=$(TOP_BUILD)/ir IR_LIBS="$(SLICE_VIEW_DIR)/tlbi_slice_tt.lib $(ROOT_VIEW_DIR)/tlbi_root_tt.lib \
 	  $(TOP_SENSOR_DIR)/thermal_droop_sensor_tt.lib" run
 
 # Placed layout picture
@@ -89,6 +138,14 @@ top-picture:
 	$(top_orfs) 3_place.odb.def
 	PICTURE_DEF=$(top_results)/3_place.odb.def PICTURE_PNG=$(CURDIR)/doc/images/tlbi_top_placed.png \
 	PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ABSTRACT_DIR)/tlbi_slice.lef $(ABSTRACT_DIR)/tlbi_root.lef \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(SLICE_VIEW_DIR)/tlbi_slice.lef $(ROOT_VIEW_DIR)/tlbi_root.lef \
 	  $(TOP_SENSOR_DIR)/thermal_droop_sensor.lef" \
 	  klayout -zz -r $(CURDIR)/flow/tlbi_top/picture.py
+
+# Routed layout picture, reduced to 16 colours (ImageMagick)
+.PHONY: top-routed-picture
+top-routed-picture:
+	mkdir -p doc/images
+	LAYOUT_ODB=$(top_results)/6_final.odb LAYOUT_RESOLUTION=0.5 LAYOUT_PNG=$(TOP_BUILD)/tlbi_top_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/save_layout.tcl
+	convert $(TOP_BUILD)/tlbi_top_routed.png -colors 16 PNG8:doc/images/tlbi_top_routed.png

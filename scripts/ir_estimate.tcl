@@ -160,9 +160,10 @@ foreach inst [$block getInsts] {
 puts [format "Total %.1f mW, %.2f W/mm2" [expr {$total * 1e3}] [expr {$total / ([$die dx] / double($dbu)) / ([$die dy] / double($dbu)) * 1e6}]]
 set_pdnsim_inst_power -inst u_sensor -power [expr {$sensor_amps * $supply}]
 
-# Solve each rail
+# Solve each rail, or those named in IR_NETS
 set results {}
-foreach rail [dict keys $sites] {
+set rails [expr {[info exists ::env(IR_NETS)] ? $::env(IR_NETS) : [dict keys $sites]}]
+foreach rail $rails {
   set_pdnsim_net_voltage -net $rail -voltage [expr {[string match VSS* $rail] ? 0.0 : $supply}]
   analyze_power_grid -net $rail -voltage_file $out/$rail.voltage.csv
   set worst 0.0

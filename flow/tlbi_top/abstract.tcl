@@ -10,11 +10,20 @@ foreach library [concat $::env($corner_libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 
-# Placed partition with its budgets, less the input drivers that write_timing_model would count into every arc
+# Partition with its budgets, less the input drivers that write_timing_model would count into every arc.
+# A database from the clock tree on is timed with the tree, so that the clock pin's arcs carry its insertion delay.
 puts "Reading $::env(ABSTRACT_ODB)"
 read_db $::env(ABSTRACT_ODB)
+set tree_built [regexp {/[45]_[^/]*\.odb$} $::env(ABSTRACT_ODB)]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(SET_RC_TCL)
+if {$tree_built} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # Leave the source latency out of the arcs

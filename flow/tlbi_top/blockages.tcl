@@ -10,6 +10,32 @@ set die [$block getDieArea]
 set period [expr {round(30.0 * $dbu)}]
 set band [expr {round(10.0 * $dbu)}]
 set m7 [$tech findLayer M7]
+
+# pdngen adds an M7 strap to every channel that the core's straps miss, and two channels, beside slice 0 and
+# between slices 2 and 3, lie inside bands. Take every supply shape and via on M7 out of the bands. The rows
+# of those channels still reach the grid through their M5 straps at the north and south bands.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set on_m7 [expr {$m7 in [list [$via getBottomLayer] [$via getTopLayer]]}]
+      } else {
+        set on_m7 [expr {[$box getTechLayer] eq $m7}]
+      }
+      set offset [expr {([$box xMin] - [$die xMin]) % $period}]
+      if {$on_m7 && ($offset < $band || [$box xMax] - [$box xMin] > $period - $offset)} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 9604 "Took $removed supply shapes and vias on M7 out of the bands"
 set reserved 0
 for {set x [$die xMin]} {$x < [$die xMax]} {incr x $period} {
   set right [expr {min($x + $band, [$die xMax])}]

@@ -7,7 +7,6 @@ export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TOP_DIR = $(PROJECT_ROOT)/flow/tlbi_top
 export COMMON_DIR = $(PROJECT_ROOT)/flow/common
-export ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/abstracts
 
 # Sources: the top's own modules. The partitions and the sensor are macros, known from their Liberty views.
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tlbi_pkg.sv \
@@ -21,13 +20,17 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tlbi_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tlbi_top_flow.sdc
 
 # Partition and sensor views. The memories' Liberty is read too, so that their derates can be set by lib cell.
+# top.mk points the view folders at the partitions' final views, or at abstracts from an earlier stage.
+export TOP_VIEWS ?= final
 export SENSOR_DIR ?= $(PROJECT_ROOT)/views
-export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/tlbi_slice.lef $(ABSTRACT_DIR)/tlbi_root.lef \
+export SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tlbi_slice
+export ROOT_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tlbi_root
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/tlbi_slice.lef $(ROOT_VIEW_DIR)/tlbi_root.lef \
   $(SENSOR_DIR)/thermal_droop_sensor.lef
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/tlbi_slice_ss.lib $(ABSTRACT_DIR)/tlbi_root_ss.lib \
+export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/tlbi_slice_ss.lib $(ROOT_VIEW_DIR)/tlbi_root_ss.lib \
   $(SENSOR_DIR)/thermal_droop_sensor_ss.lib $(MEMORY_LIBS)
-FAST_MACRO_LIBS = $(ABSTRACT_DIR)/tlbi_slice_ff.lib $(ABSTRACT_DIR)/tlbi_root_ff.lib \
+FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/tlbi_slice_ff.lib $(ROOT_VIEW_DIR)/tlbi_root_ff.lib \
   $(SENSOR_DIR)/thermal_droop_sensor_ff.lib $(MEMORY_LIBS)
 
 # Synthesis
@@ -61,3 +64,25 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree. The tree builder builds the register trees alone, and the tree's finish clocks the partitions
+# by branches balanced against the registers' mean, with the insertion delay that their views give. Timing
+# is repaired only after the tree, with the port budgets counted from the registers' mean arrival.
+# The tree builder's dummy loads are left out: they sat up to 99 um from their leaf's registers and slowed
+# its edges to 69 ps, and the leaves are balanced afterwards anyway.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+export PRE_CTS_TCL = $(TOP_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_summary.tcl
+
+# Finishing. The partitions' layouts go into the top's GDS. The memories inside them and the sensor have
+# none, and neither have the abstracts of an earlier stage.
+export ADDITIONAL_GDS = $(if $(filter final,$(TOP_VIEWS)),$(SLICE_VIEW_DIR)/tlbi_slice.gds $(ROOT_VIEW_DIR)/tlbi_root.gds)
+export GDS_ALLOW_EMPTY = fake.*|thermal_droop_sensor$(if $(filter final,$(TOP_VIEWS)),,|tlbi_slice|tlbi_root)
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_summary.tcl

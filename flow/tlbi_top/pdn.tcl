@@ -28,18 +28,20 @@ set sensor_width [expr {double([$sensor_box getDX]) / $dbu}]
 set sensor_height [expr {double([$sensor_box getDY]) / $dbu}]
 
 # Put the M7 columns, one pair every 15 um, 11.5 um into each 30 um period: clear of the band kept for the
-# chip mesh, and of the core M7 pair 20 um into the period that serves the sensor's digital rails
+# chip mesh, and of the core M7 pair 19 um into the period that serves the sensor's digital rails
 set column_x [expr {$sensor_x + fmod(11.5 - fmod($sensor_x, 15.0) + 15.0, 15.0)}]
 
 # Analog stripes relative to the sensor: layer, net, width, offset of the first, pitch, count. Each pad
-# covers two M9 columns and two M8 rows of its own net, as the core pads do.
+# covers two M9 columns and two M8 rows of its own net. A third M8 row of each net over the sensor's upper
+# half, where its analog rails lie, took VSSA from 1.57% to 1.02% on the IR estimate. The lower half keeps
+# the core M8 rows that feed the digital rails.
 set pad_row [expr {$sensor_height / 2.0 + 10.0}]
 set sensor_columns [expr {int(($sensor_width - ($column_x - $sensor_x)) / 15.0) + 1}]
 set ::analog_stripes [list \
   M7 VSSA 0.544 [expr {$column_x - $sensor_x}] 15.0 $sensor_columns \
   M7 VDDA 0.544 [expr {$column_x - $sensor_x + 2.0}] 15.0 $sensor_columns \
-  M8 VSSA 1.6 [expr {$pad_row - 7.6}] 8.0 2 \
-  M8 VDDA 1.6 [expr {$pad_row - 3.6}] 8.0 2 \
+  M8 VSSA 1.6 [expr {$pad_row - 7.6}] 8.0 3 \
+  M8 VDDA 1.6 [expr {$pad_row - 11.6}] 8.0 3 \
   M9 VSSA 1.6 0.4 4.0 2 \
   M9 VDDA 1.6 [expr {$sensor_width - 6.0}] 4.0 2]
 
@@ -80,16 +82,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 
-# M7 straps, five pairs in each 30 um period (12 to 28 um into it), clear of the band kept for the chip mesh
-# at its start. They join the partitions' M6 pins to the mesh above.
-foreach offset {12.0 16.0 20.0 24.0 28.0} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 30.0 -offset $offset -nets {VDD VSS}
+# M7 straps, five pairs in each 30 um period of the die (10.2 to 29.7 um into it), clear of the band kept
+# for the chip mesh at its start. They join the partitions' M6 pins to the mesh above. The first and last
+# pairs stand right beside the band, because the drop model feeds a partition at the middle of its M6 pins,
+# and slice 0's middle falls inside a band. pdngen counts an offset from the core's edge to the middle of the
+# first strap, so each is given here by the first strap's west edge in the period.
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+foreach edge {10.2 14.2 19.0 24.0 28.3} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 30.0 -offset [expr {$edge - $core_x + 0.272}] \
+    -nets {VDD VSS}
 }
 
-# M8 and M9 mesh, 4 um a rail, so that every 16 um bump pad covers four straps of its rail each way. The
-# straps stay under 1 um wide, where the deck asks only 0.5 um of spacing.
-add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 1.04 -pitch 4.0 -offset 1.2 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 0.96 -spacing 1.04 -pitch 4.0 -offset 1.2 -nets {VDD VSS}
+# M8 and M9 mesh, a strap of each rail every 5.6 um, so that every 16 um bump pad covers two or three straps
+# of its rail each way. The deck asks 1 um of spacing beside any edge over 1 um long and allows 2 um of width.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.2 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.2 -nets {VDD VSS}
 
 # Vias. The M6 to M7 and M8 to M9 cut pitches keep the deck's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
