@@ -14,6 +14,7 @@ targets_variant = $(or $(FINAL_VARIANT_$(1)),base)
 check_targets = mkdir -p $(TARGETS_OUT) && set -o pipefail && \
   CHECK_DESIGN=tlbi_$(1) \
   CHECK_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/$(call targets_variant,$(1))/$(call targets_stage,$(1)).odb \
+  CHECK_FLOORPLAN_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/base/2_floorplan.odb \
   CHECK_SUMMARY=$(TARGETS_FLOW)/$(1)/reports/asap7/tlbi_$(1)/$(call targets_variant,$(1))/$(subst 5_1_grt,5_grt,$(call targets_stage,$(1)))_summary.rpt \
   openroad -no_splash -threads 1 -exit scripts/check_targets.tcl | tee $(TARGETS_OUT)/tlbi_$(1)_$(call targets_stage,$(1)).log
 

@@ -154,7 +154,12 @@ if {![info exists targets]} {
 if {"utilization" in $targets} {
   set utilization_target 54.0
   set utilization_margin 2.0
-  set start_path [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+  # An ECO variant has no floorplan of its own, so the make target names the base's
+  if {[info exists ::env(CHECK_FLOORPLAN_ODB)] && $::env(CHECK_FLOORPLAN_ODB) ne ""} {
+    set start_path $::env(CHECK_FLOORPLAN_ODB)
+  } else {
+    set start_path [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+  }
   if {![info exists start_block] && [file exists $start_path]} {
     set start_db [odb::dbDatabase_create]
     odb::read_db $start_db $start_path

@@ -22,6 +22,7 @@ for level in slice root top; do
   variant=${!variant_variable:-base}
   export CHECK_DESIGN=tlbi_$level
   export CHECK_ODB=$flow/$level/results/asap7/tlbi_$level/$variant/$stage.odb
+  export CHECK_FLOORPLAN_ODB=$flow/$level/results/asap7/tlbi_$level/base/2_floorplan.odb
   export CHECK_SUMMARY=$flow/$level/reports/asap7/tlbi_$level/$variant/${stage/5_1_grt/5_grt}_summary.rpt
   mkdir -p "$out/$level"
 
