@@ -29,3 +29,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,root,0b06f52,grt,136.2,0.0,10.0,0,,3609.6,16806,trees without non-default rules; 1220 hold buffers
 014,root,0b06f52,route,145.1,0.0,3.2,0,0,3607.3,16787,detailed routing in seven passes and 20 minutes on 6 threads; SLVT 14.1%
 016,root,a63946c,signoff,144.2,0.0,4.4,0,0,3607.3,16787,SIGNOFF PASS; IR 0.34%; skew 64.8 ps; previous run failed structure only on an allowance that matched nothing
+015,slice,e68a71e,signoff,-7.7,-12.1,2.8,0,0,3607.98,25774,first ECO round with slew repair: 4 slew pins and 2 setup endpoints missed; gate simulation and structure now pass
+015,slice,621da25,signoff,21.5,0.0,2.7,0,0,3608.4,25778,second ECO round: SIGNOFF FAIL on electrical only (4 pins at 332 ps against 320 ps at SS); IR 0.24%
