@@ -4,40 +4,53 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Placed top level](doc/images/tlbi_top_placed.png)
 
-The design is **not signed off**. Every level has been taken through detailed placement, and the function checks of the sign-off command (lock, design, bench, coverage, mutants) pass at every level. The clock trees, routing, GDS, the hand-off views, flat timing and the full sign-off runs are open, and so is every item in `signoff/pending`. The partitions' clock-tree and routing stages are scripted, but no routed result is recorded yet.
+The design is **not signed off**. Both partitions are routed to GDS with no router violation and have had a full sign-off run, and the top has been routed on partition views. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS with 5% OCV, placed | 1.0 GHz, WNS no worse than -50 ps | slice +70.2 ps, root +279.4 ps, top +87.8 ps | runs 011, 008, 010 |
-| hold at FF | met | not measured (no clock tree yet) | |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +21.5 ps, root +144.2 ps | runs 015, 016 (sign-off) |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +2.7 ps, root +4.4 ps at FF | runs 015, 016 (sign-off) |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
-| cells, slice (plan 22,000) | 44,000 | 23,977 at synthesis, 23,644 placed | runs 003, 011 |
-| cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12 | run 002 |
+| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,778 routed | runs 003, 015 |
+| cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 014 |
 | cells, top's own (plan 12,000) | 24,000 | 13,040 at synthesis | run 010 |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
 | outline | near square, 1:1 to 1.25:1 | 350.4 x 333.4 um, 1.05:1 | run 009 |
-| partition utilization | 54% | slice 54.0%, root 54.1% | run 008 |
-| channels between partitions | at most 12 um | 6.0 um (spine 54.0 um, reported apart) | run 009 |
-| SLVT share | at most 32% at each level | slice 25.6%, root 16.3%, top 0% | runs 011, 008, 010 |
-| static IR, partitions (estimate) | 0.5% | slice 0.16%, root 0.21% | run 008 |
-| static IR, top (estimate) | 1.5% | VDD 1.32%, VSS 1.67%, VDDA 1.45%, VSSA 1.57% (open) | run 010 |
+| partition utilization | 54% at the start | slice 54.0%, root 54.1% at placement; 55.7% and 59.9% routed | runs 008, 015, 014 |
+| channels between partitions | at most 12 um | 6.0 um (spine 54.0 um, reported apart) | `make check-targets-top` on the placed top |
+| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | runs 015, 014, 010 |
+| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | runs 015, 016 (sign-off) |
+| static IR, top (estimate) | 1.5% | VDD 1.24%, VSS 1.35%, VDDA 1.33%, VSSA 1.02% on the placed estimate | run 020 |
+| DRC and LVS, partitions | no class beyond a stock block's | slice and root pass | runs 015, 016 (sign-off) |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 26 and 17, top 29 and 20 | `signoff run --only mutants` |
-| coverage | 90% lines and branches | passes at every level | `signoff run --only coverage` |
+| coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
 
-The partition runs 003 to 008 are on the RTL of commit 3121bee. Commit 97fd511 then shortened the slice's worst path (from the walker's FIFO read pointer through the fill's generation check), and run 011 placed the slice again on commit 21da7da. The root's RTL has not changed since run 008. The function checks are from the testbench of commit 21da7da. Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition views written from placed databases, so it is an estimate too.
+Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
+
+## Sign-off status
+
+| level | state | last full sign-off run | open |
+|---|---|---|---|
+| `tlbi_slice` | routed, two ECO rounds, GDS | SIGNOFF FAIL with 26 checks passed (run 015, commit 621da25) | slew on 4 pins, 332 ps against 320 ps at SS |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 016, commit a63946c) | none |
+| `tlbi_top` | routed on the partitions' clock-tree views (run 021), its route on their final views not finished | none yet | every check |
+
+The project's own checks have these results on the latest databases: the target checks (`make check-targets-slice`, `-root`) and the scan shift simulation pass on the slice's and the root's final databases and netlists. Flat timing, the IR split and the top's target checks and scan shift wait for the top's final database and sign-off run. Each check was seen to fail on bad inputs: every scan shift and flat timing case fails as it must, and the target checks' cases were shown for 21 of their 26 targets, because the rest need a routed top.
 
 ## Known weaknesses
 
 - The root's mutation score is exactly at its bar (26 of 30). Of its survivors, a redirected queue-reservation counter, an uncompared tag bit and a wrong start bit at the largest page change port behaviour but are not reached by any run, bit 13 of the command count needs 8,192 commands in one reset period, and reservation counters that `rst_n` does not clear only reduce buffering after a mid-traffic reset.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
-- CI takes 35 minutes against its 20-minute aim, most of it the three mutation runs side by side.
-- Gate-level simulation, equivalence, crossings and structure have not been run on a final netlist.
+- CI takes about 30 minutes against its 20-minute aim, most of it the three mutation runs side by side.
+- Each round of the partitions' ECO reroutes a few dozen nets, but the detailed router walks the whole partition in each pass, so a round takes 40 to 50 minutes.
+- The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
+- `make signoff` has not yet been run from a clean checkout. Its steps have each been run on their own.
 
 ## Tools
 
@@ -52,10 +65,19 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make four-state` | Icarus simulation in which no control output may be unknown after reset |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make root-place`, `make top-place` | the flow of one level through placement |
+| `make slice-route`, `make root-route`, `make top-route` | the flow of one level through detailed routing |
+| `make slice-eco2`, `make root-base` | a partition's final database and GDS (the slice after its two ECO rounds) |
+| `make slice-views`, `make root-views`, `make top-views` | the hand-off views of a level in `build/views/NAME`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
 | `make slice-check-floorplan`, `make root-check-floorplan` | the floorplan and scan check of a placed partition |
+| `make check-targets-slice`, `-root`, `-top` | the targets that `signoff` does not measure, on a level's final database |
+| `make scan-shift-slice`, `-root`, `-top` | scan shift simulation through every chain of a level's final netlist |
+| `make flat-timing` | flat timing of the whole subsystem in sta, from every level's sign-off netlist and parasitics |
+| `make ir-split` | the static IR of the top and each partition against their shares of 2% |
+| `make check-targets-cases`, `make scan-shift-cases`, `make flat-timing-cases` | the bad inputs on which each of those checks must fail |
+| `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above; each step's log in `build/signoff_steps` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (35 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 21da7da.
+The test command is `.ci/run`, which runs `make -j4 ci` (28 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 7776a52.
 
 ## Documents
 
