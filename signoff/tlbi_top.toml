@@ -2,6 +2,9 @@
 include = "signoff/tlbi_top.limits.toml"
 design = "design.json"
 
+# The top's GDS holds the five partitions' layouts, about 135,000 cells with its own, so every tool runs long
+patience = 3
+
 [files]
 synth = "build/flow/top/results/asap7/tlbi_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/tlbi_top/base/6_final.odb"

@@ -47,7 +47,7 @@ The project's own checks have these results on the latest databases: the target 
 - The root's mutation score is exactly at its bar (26 of 30). Of its survivors, a redirected queue-reservation counter, an uncompared tag bit and a wrong start bit at the largest page change port behaviour but are not reached by any run, bit 13 of the command count needs 8,192 commands in one reset period, and reservation counters that `rst_n` does not clear only reduce buffering after a mid-traffic reset.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
-- CI takes about 30 minutes against its 20-minute aim, most of it the three mutation runs side by side.
+- CI takes 31 minutes against its 20-minute aim, most of it the three mutation runs side by side.
 - Each round of the partitions' ECO reroutes a few dozen nets, but the detailed router walks the whole partition in each pass, so a round takes 40 to 50 minutes.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 - `make signoff` has not yet been run from a clean checkout. Its steps have each been run on their own.
@@ -77,7 +77,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above; each step's log in `build/signoff_steps` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (28 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 7776a52.
+The test command is `.ci/run`, which runs `make -j4 ci` (31 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 9769513.
 
 ## Documents
 
