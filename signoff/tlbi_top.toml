@@ -56,6 +56,28 @@ ports = ["scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_out[10]", "scan_out[
 stage = "layout"
 reason = "the top's own flops are mapped to scan flops in synthesis and stitched into one chain a clock after placement"
 
+# AHB-Lite inputs and outputs that the register block does not use, as the interface's register section
+# states them
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register block has no wait states and answers OKAY to every transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "only word accesses are defined, and addresses are decoded on haddr[7:2]"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize", "hburst", "hprot", "htrans[0]"]
+reason = "size, burst and protection are ignored, and htrans[1] alone tells a transfer from an idle or busy cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the writable fields lie in bits 15:0"
+
 # Scan chain ends in the functional mode, where the specification sets no budget, at the partitions' 350 ps
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -71,12 +93,6 @@ scheme = "reset"
 from = ["rst_n", "ref_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain before use"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ref_rst_n"]
-modes = ["shift"]
-reason = "test_mode lets each reset pin drive its domain's reset directly, past the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -280,6 +296,4 @@ sources.VSSA = [
 sources.VDDA = [
   ["M9", 189.184, 173.010], ["M9", 189.184, 181.010], ["M9", 193.184, 173.010], ["M9", 193.184, 181.010],
 ]
-macro_mw.fakeram_256x64 = 4.0
-macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.thermal_droop_sensor = 1.05

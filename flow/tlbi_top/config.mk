@@ -60,8 +60,10 @@ export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 5
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. Slew is repaired to 80% of its limit in every stage, because sign-off's extraction read ten of
+# the fill control's nets at up to 387 ps against 320 ps where the flow's own had them within it.
 export PLACE_DENSITY = 0.55
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
 

@@ -122,3 +122,43 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 9506 "Port [$bterm getName] is not placed"
   }
 }
+
+# Open the scan flops' SE and SI, which synthesis ties low, and remove the tie cells that then drive nothing,
+# before the flow gives every tied pin a tie cell of its own
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      incr opened
+    }
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        odb::dbNet_destroy [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 9507 "Opened $opened scan pins and removed $removed tie cells"
+
