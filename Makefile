@@ -96,12 +96,14 @@ signoff:
 	exit $$failed
 
 # Full runs write to build/signoff/NAME, where the top's levels check reads the partitions' verdicts
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_CORES ?= 8
 signoff-slice:
-	signoff run signoff/tlbi_slice.toml
+	signoff run signoff/tlbi_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-root:
-	signoff run signoff/tlbi_root.toml
+	signoff run signoff/tlbi_root.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top:
-	signoff run signoff/tlbi_top.toml
+	signoff run signoff/tlbi_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 ir-split:
 	scripts/ir_split.py build/signoff/tlbi_top/report.json build/signoff/tlbi_slice/report.json \

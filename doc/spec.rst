@@ -201,7 +201,7 @@ North is up. The four slices stand in a row along the south edge, all in R0, wit
      - 2 x 2 edge + 4 x 70.09 slice + 2 x 6 channel + 54 spine (40 sensor, 2 x 5 halo, 2 x 2 margin)
      - 350.37 um
    * - die height
-     - 8 south band + 247.86 slice + 10 gap + 57.51 root + 10 north strip for the command stage
+     - 8 south band + 247.86 slice + 11.8 gap + 57.51 root + 8.2 north strip for the command stage
      - 333.37 um
 
 The outline is 1.05:1. It is set by the partitions at 54%, the channels and the spine, not by the top's own logic. Of the die's 116,802 um2 the partitions take 76,908 um2 (four slices of 17,373 and the root's 7,416), which leaves 39,894 um2 to the top. The top's own cells take 2,190 um2 of it after the clock tree (run 020) and the sensor 1,600 um2, so the top's area is mostly the channels, the spine and the north band that the partitions' sizes and pin edges call for. The north band is 77.5 um high rather than the planned 52 um, because the root at 54% is 57.5 um high and the command stage needs rows between the pins and the root. In each slice the SRAMs stand in two columns of four along the west and east edges with their pins facing the logic between them (the west column is mirrored), with the tag arrays nearest the walker and the valid-bit flops. The root's two register files stand side by side at its north edge.

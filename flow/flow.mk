@@ -70,18 +70,21 @@ partition_eco = rm -rf $(call variant_results,$(1),$(2),$(4)) && mkdir -p $(call
   cp $(call variant_results,$(1),$(2),$(3))/6_1_fill.odb $(call variant_results,$(1),$(2),$(4))/5_route.odb && \
   cp $(call variant_results,$(1),$(2),$(3))/6_1_fill.sdc $(call variant_results,$(1),$(2),$(4))/5_route.sdc && \
   $(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=$(4) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-    RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call variant_results,$(1),$(2),$(3))/6_final.spef run && \
+    RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call variant_results,$(1),$(2),$(3))/6_final.spef \
+    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(4)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(4)) run && \
   test -s $(call variant_results,$(1),$(2),$(4))/6_1_fill.odb && \
   $(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report do-gds
 
 # The final database of each partition: the last ECO round's, or the base flow's where no ECO is needed.
 # The slice's first round repairs slew and timing, and its second repairs timing on the first's extraction,
-# because the first round's new nets have no parasitics until they are routed.
-FINAL_VARIANT_slice ?= eco2
+# because the first round's new nets have no parasitics until they are routed. The third repairs slew to
+# 75% of the limit, since sign-off's extraction read the fill write enable's nets 15% heavier than the flow's.
+ECO_SLEW_MARGIN_eco3 = 25
+FINAL_VARIANT_slice ?= eco3
 FINAL_VARIANT_root ?= base
 final_results = $(call variant_results,$(1),$(2),$(FINAL_VARIANT_$(2)))
 
-.PHONY: slice-base root-base slice-eco slice-eco2
+.PHONY: slice-base root-base slice-eco slice-eco2 slice-eco3
 slice-base:
 	$(call orfs,tlbi_slice,slice) finish
 root-base:
@@ -90,6 +93,8 @@ slice-eco: slice-base
 	$(MAKE) --no-print-directory $(call variant_results,tlbi_slice,slice,eco)/6_final.gds
 slice-eco2: slice-eco
 	$(MAKE) --no-print-directory $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds
+slice-eco3: slice-eco2
+	$(MAKE) --no-print-directory $(call variant_results,tlbi_slice,slice,eco3)/6_final.gds
 
 # A round runs again when its source or the ECO script is newer than its GDS
 $(call variant_results,tlbi_slice,slice,eco)/6_final.gds: $(call variant_results,tlbi_slice,slice,base)/6_1_fill.odb \
@@ -98,6 +103,9 @@ $(call variant_results,tlbi_slice,slice,eco)/6_final.gds: $(call variant_results
 $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds: $(call variant_results,tlbi_slice,slice,eco)/6_final.gds \
   flow/common/eco.tcl
 	$(call partition_eco,tlbi_slice,slice,eco,eco2)
+$(call variant_results,tlbi_slice,slice,eco3)/6_final.gds: $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds \
+  flow/common/eco.tcl
+	$(call partition_eco,tlbi_slice,slice,eco2,eco3)
 
 # Views for the top, from the finished partition: abstract, netlist, parasitics, GDS, and a timing model a corner
 VIEW_BUILD = $(CURDIR)/build/views

@@ -4,8 +4,8 @@ design = "designs/tlbi_slice.json"
 
 [files]
 synth = "build/flow/slice/results/asap7/tlbi_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/tlbi_slice/eco2/6_final.odb"
-gds = "build/flow/slice/results/asap7/tlbi_slice/eco2/6_final.gds"
+odb = "build/flow/slice/results/asap7/tlbi_slice/eco3/6_final.odb"
+gds = "build/flow/slice/results/asap7/tlbi_slice/eco3/6_final.gds"
 
 [[mode]]
 name = "func"

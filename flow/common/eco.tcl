@@ -41,11 +41,19 @@ foreach net [$block getNets] {
 
 # Repair slew and capacitance on the extracted wires, which the flow's estimate put lower, then setup
 # at SS and hold at SS and FF. Keep every existing buffer, because a removed one leaves wires that no pin ends.
+set slew_margin 10
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 remove_fillers
 global_route -start_incremental
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

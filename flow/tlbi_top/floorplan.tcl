@@ -43,8 +43,12 @@ set channel 6.0
 set sensor_halo 5.0
 set spine [expr {$sensor_width + 2 * $sensor_halo + 4.0}]
 set south_band 8.0
-set root_gap 10.0
-set north_strip 10.0
+
+# The band under the root carries slice 1's and slice 2's north nets, and at 10 um its horizontal
+# layers overflowed by one track at the root's two lower corners. Give it 11.8 um, within the 12 um
+# channel limit, and take the difference from the strip above the root.
+set root_gap 11.8
+set north_strip 8.2
 set width [expr {2 * $edge_margin + 4 * $slice_width + 2 * $channel + $spine}]
 set height [expr {$south_band + $slice_height + $root_gap + $root_height + $north_strip}]
 utl::info FLW 9502 [format "Derived outline %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_width $die_height]
