@@ -31,3 +31,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,root,a63946c,signoff,144.2,0.0,4.4,0,0,3607.3,16787,SIGNOFF PASS; IR 0.34%; skew 64.8 ps; previous run failed structure only on an allowance that matched nothing
 015,slice,e68a71e,signoff,-7.7,-12.1,2.8,0,0,3607.98,25774,first ECO round with slew repair: 4 slew pins and 2 setup endpoints missed; gate simulation and structure now pass
 015,slice,621da25,signoff,21.5,0.0,2.7,0,0,3608.4,25778,second ECO round: SIGNOFF FAIL on electrical only (4 pins at 332 ps against 320 ps at SS); IR 0.24%
+021,top,9769513,route,11.3,0.0,-11.7,0,0,,15548,on the partitions' clock-tree views; 86 minutes in seven passes on 4 threads; hold misses from unannotated branch nets; M7 reserve 32.0%
+022,top,1cd90a5+,signoff,9.1,0.0,7.5,0,,,,first pass on final views without drc: 19 passed; gatesim and equiv (open scan pins), structure, crossings, power, ir, slack (shift), electrical (10 slew pins at 387 ps), levels, record failed
+023,slice,cdddc15,eco,21.0,0.0,,0,0,3610.1,25794,third ECO round: slew margin 25%; 14 slew buffers and 2 hold buffers; 82 nets rerouted in 38 minutes on 8 threads
+023,slice,cdddc15,signoff,21.0,0.0,5.0,0,0,3610.1,25794,SIGNOFF PASS; worst slew 319.5 ps at SS; IR 0.24%; port skew 25.8 ps

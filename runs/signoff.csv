@@ -27,15 +27,15 @@ tlbi_slice,bench_lookup_fill_rate_pct,100
 tlbi_slice,bench_lookup_rate_pct,100
 tlbi_slice,bench_walk_lookup_rate_pct,50
 tlbi_slice,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_slice,cell_area_um2,3608.42
+tlbi_slice,cell_area_um2,3610.12
 tlbi_slice,core_area_um2,16690.9
 tlbi_slice,die_area_um2,17373
 tlbi_slice,excepted_endpoints,0
 tlbi_slice,exceptions,2
-tlbi_slice,hold_slack_ns,0.00269
+tlbi_slice,hold_slack_ns,0.004995
 tlbi_slice,period_ns,1
-tlbi_slice,power_mw,62.4327
-tlbi_slice,setup_slack_ns,0.021486
+tlbi_slice,power_mw,62.4325
+tlbi_slice,setup_slack_ns,0.021027
 tlbi_slice,synth_cells,24084
 tlbi_slice,timed_endpoints,17054
-tlbi_slice,wire_length_um,200976
+tlbi_slice,wire_length_um,200957
