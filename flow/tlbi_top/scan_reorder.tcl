@@ -93,3 +93,23 @@ foreach chain {10 11 12} {
   utl::info FLW 9716 "Chain $chain: [llength $order] flops in [dict size $leaves] leaf groups,\
     from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# Remove the buffers that placement's repair put on the old links, which now drive nothing
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+}
+utl::info FLW 9717 "Removed $removed buffers left without a load by the new order"
