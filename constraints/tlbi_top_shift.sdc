@@ -64,7 +64,7 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 # arc for a constant. Give the timer the constant, so that these outputs are not taken as unconstrained.
 set_case_analysis 0 [get_pins {u_slice*/lookup_resp_data[60] u_slice*/lookup_resp_data[61] u_slice*/lookup_resp_data[62] u_slice*/lookup_resp_data[63]}]
 
-# The crossing bound of hresetn into the readout's synchronizer is 1 ns, and hresetn arrives 3 ns into the
-# shift cycle here. scan_en holds that synchronizer's first stage on SI, so its D input takes nothing, and
-# its setup from hresetn is not timed. Its hold stays off as a crossing.
-set_false_path -setup -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]
+# hresetn arrives 3 ns into the shift cycle, like every other input, and in this mode it is timed into the
+# readout's synchronizer as a path between two of the shift clocks. The crossing bound of the functional mode
+# would count those 3 ns into its 1 ns.
+unset_path_exceptions -setup -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]

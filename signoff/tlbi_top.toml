@@ -98,6 +98,7 @@ reason = "asynchronous reset pins, each synchronized in its own domain before us
 scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_readout/u_hresetn_sync/stage1*"]
+modes = ["func"]
 reason = "the level of hresetn keeps the sensor codes stale through a long hclk reset"
 
 # Toggles, requests and acknowledgements, each into a two-stage synchronizer
