@@ -67,7 +67,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_readout/u_reset_to_h
 set_false_path -hold -from [get_cells u_readout/u_reset_to_hclk/request*] -to [get_pins u_ahb/u_ref_reset/u_request_sync/stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb/u_ref_reset/ack*] -to [get_pins u_readout/u_reset_to_hclk/u_ack_sync/stage1*/D]
 set_false_path -hold -from [get_cells u_ahb/u_ref_reset/ack*] -to [get_pins u_readout/u_reset_to_hclk/u_ack_sync/stage1*/D]
-
-# hresetn level into ref_clk, which keeps the sensor codes stale through a long hclk reset
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]
-set_false_path -hold -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]

@@ -91,3 +91,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_clk_reset_sync/u_sync/stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync/u_sync/stage1*/D]
 set_false_path -hold -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync/u_sync/stage1*/D]
+
+# hresetn level into ref_clk, which keeps the sensor codes stale through a long hclk reset. In shift, hresetn
+# comes 3 ns into the cycle like every input and is timed into this synchronizer as a path between the shift
+# clocks, so the bound stands in this mode alone.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]

@@ -63,8 +63,3 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 # The slices tie lookup_resp_data[63:60] low, as the interface reserves them, and their timing model has no
 # arc for a constant. Give the timer the constant, so that these outputs are not taken as unconstrained.
 set_case_analysis 0 [get_pins {u_slice*/lookup_resp_data[60] u_slice*/lookup_resp_data[61] u_slice*/lookup_resp_data[62] u_slice*/lookup_resp_data[63]}]
-
-# hresetn arrives 3 ns into the shift cycle, like every other input, and in this mode it is timed into the
-# readout's synchronizer as a path between two of the shift clocks. The crossing bound of the functional mode
-# would count those 3 ns into its 1 ns.
-unset_path_exceptions -setup -from [get_ports hresetn] -to [get_pins u_readout/u_hresetn_sync/stage1*/D]

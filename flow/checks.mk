@@ -7,7 +7,7 @@ TARGETS_FLOW ?= $(CURDIR)/build/flow
 TARGETS_OUT = $(CURDIR)/build/targets
 targets_stage = $(or $(TARGETS_STAGE_$(1)),$(TARGETS_STAGE))
 
-# The partitions' final databases may come from their ECO variant
+# The final databases may come from an ECO variant
 targets_variant = $(or $(FINAL_VARIANT_$(1)),base)
 
 # The stage summary of global routing drops the step's number
@@ -28,5 +28,5 @@ check-targets-top:
 
 # Each case breaks one target of a good database and must fail on it
 check-targets-cases:
-	FINAL_VARIANT_slice=$(FINAL_VARIANT_slice) FINAL_VARIANT_root=$(FINAL_VARIANT_root) TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
+	FINAL_VARIANT_slice=$(FINAL_VARIANT_slice) FINAL_VARIANT_root=$(FINAL_VARIANT_root) FINAL_VARIANT_top=$(FINAL_VARIANT_top) TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
 	  TARGETS_STAGE_root=$(TARGETS_STAGE_root) TARGETS_STAGE_top=$(TARGETS_STAGE_top) tests/cases/targets/run.sh

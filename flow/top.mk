@@ -31,8 +31,12 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
   ROOT_VIEW_DIR=$(ROOT_VIEW_DIR) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
-top_results = $(TOP_BUILD)/results/asap7/tlbi_top/base
+top_base_results = $(TOP_BUILD)/results/asap7/tlbi_top/base
 top_logs = $(TOP_BUILD)/logs/asap7/tlbi_top/base
+
+# The top's final database is its ECO round's
+FINAL_VARIANT_top ?= eco
+top_results = $(TOP_BUILD)/results/asap7/tlbi_top/$(FINAL_VARIANT_top)
 
 # Abstracts from each partition's database at a stage, one corner a session. A stage from the clock tree on
 # (ABSTRACT_STAGE_slice=4_cts) gives the clock pin the tree's insertion delay.
@@ -92,6 +96,19 @@ top-route: top-grt
 top-finish: top-route
 	$(top_orfs) finish
 
+# Slew and timing ECO on the routed top, a flow variant of its own. The router's detours under the root left
+# two nets of the fill station 37 fF long behind BUFx2 drivers, at up to 351 ps of slew at SS against 320 ps,
+# where global routing had them within the 256 ps that the flow repairs to.
+.PHONY: top-eco
+top-eco: top-finish
+	rm -rf $(top_results) && mkdir -p $(top_results)
+	cp $(top_base_results)/6_1_fill.odb $(top_results)/5_route.odb
+	cp $(top_base_results)/6_1_fill.sdc $(top_results)/5_route.sdc
+	$(top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 run
+	test -s $(top_results)/6_1_fill.odb
+	$(top_orfs) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # Restart the top from one stage
 .PHONY: top-clean-synth top-clean-floorplan top-clean-place top-clean-cts top-clean-route top-clean-finish top-clean-abstracts
 top-clean-synth:
@@ -115,7 +132,7 @@ top_view_session = $(top_orfs) RUN_SCRIPT=$(CURDIR)/flow/tlbi_top/$(1).tcl RUN_L
   VIEW_ODB=$(top_results)/6_final.odb VIEW_DIR=$(TOP_VIEW_BUILD) VIEW_CORNERS='ss tt ff' VIEW_MODE=$(2) run
 
 .PHONY: top-views
-top-views: top-finish
+top-views: top-eco
 	$(call top_view_session,views,)
 	$(call top_view_session,views_sdc,func)
 	$(call top_view_session,views_sdc,shift)
@@ -127,7 +144,7 @@ IR_STAGE ?= 3_place
 .PHONY: top-ir
 top-ir:
 	$(top_orfs) RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_ODB=$(top_results)/$(IR_STAGE).odb IR_SDC=$(top_results)/$(IR_STAGE).sdc IR_SUPPLY=0.7 \
+	  IR_ODB=$(top_base_results)/$(IR_STAGE).odb IR_SDC=$(top_base_results)/$(IR_STAGE).sdc IR_SUPPLY=0.7 \
 	  IR_OUT=$(TOP_BUILD)/ir IR_LIBS="$(SLICE_VIEW_DIR)/tlbi_slice_tt.lib $(ROOT_VIEW_DIR)/tlbi_root_tt.lib \
 	  $(TOP_SENSOR_DIR)/thermal_droop_sensor_tt.lib" run
 
@@ -136,7 +153,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: top-picture
 top-picture:
 	$(top_orfs) 3_place.odb.def
-	PICTURE_DEF=$(top_results)/3_place.odb.def PICTURE_PNG=$(CURDIR)/doc/images/tlbi_top_placed.png \
+	PICTURE_DEF=$(top_base_results)/3_place.odb.def PICTURE_PNG=$(CURDIR)/doc/images/tlbi_top_placed.png \
 	PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(SLICE_VIEW_DIR)/tlbi_slice.lef $(ROOT_VIEW_DIR)/tlbi_root.lef \
 	  $(TOP_SENSOR_DIR)/thermal_droop_sensor.lef" \

@@ -1,11 +1,16 @@
-# Timing ECO on the routed partition
+# Timing ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 # Time against the port budgets at the tree's mean arrival, as after the tree
+# The partitions pass their constraints as PARTITION_SDC, the top as TOP_SDC
 set ::clock_tree_built 1
-log_cmd read_sdc $::env(PARTITION_SDC)
+if {[info exists ::env(TOP_SDC)]} {
+  log_cmd read_sdc $::env(TOP_SDC)
+} else {
+  log_cmd read_sdc $::env(PARTITION_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Annotate each corner with the routed database's own extraction. Extracting in this session
