@@ -85,13 +85,14 @@ lappend libraries $nldm/fakeram_256x64.lib $nldm/fakeregfile_128x64.lib views/th
 
 # Check that every input is there before reading any
 set netlists [list $slice_dir/layout/final.v $root_dir/layout/final.v $top_dir/layout/final.v]
+set spef [string toupper $corner].spef
 set parasitics [dict create \
-  "" $top_dir/parasitics/$corner.spef \
-  u_slice0 $slice_dir/parasitics/$corner.spef \
-  u_slice1 $slice_dir/parasitics/$corner.spef \
-  u_slice2 $slice_dir/parasitics/$corner.spef \
-  u_slice3 $slice_dir/parasitics/$corner.spef \
-  u_root $root_dir/parasitics/$corner.spef]
+  "" $top_dir/parasitics/$spef \
+  u_slice0 $slice_dir/parasitics/$spef \
+  u_slice1 $slice_dir/parasitics/$spef \
+  u_slice2 $slice_dir/parasitics/$spef \
+  u_slice3 $slice_dir/parasitics/$spef \
+  u_root $root_dir/parasitics/$spef]
 foreach file [concat $libraries $netlists [dict values $parasitics] $sdc_files] {
   if {![file isfile $file]} {
     lappend failures "missing $file"

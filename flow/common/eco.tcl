@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# Keep the repair off the cells that the flow's own stages leave out, such as the HB delay cells, which
+# the top's first round took as wire buffers at 228 ps each
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Time against the port budgets at the tree's mean arrival, as after the tree
 # The partitions pass their constraints as PARTITION_SDC, the top as TOP_SDC
 set ::clock_tree_built 1

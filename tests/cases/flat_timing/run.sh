@@ -39,9 +39,9 @@ prepare() {
   case $name in
     missing_spef)
       mirror "$slice" "$folder/slice"
-      rm "$folder/slice/parasitics/ss.spef"
+      rm "$folder/slice/parasitics/SS.spef"
       FLAT_SLICE=$folder/slice
-      expected="failed: missing $folder/slice/parasitics/ss.spef"
+      expected="failed: missing $folder/slice/parasitics/SS.spef"
       ;;
     black_box)
       mirror "$partition" "$folder/root"
@@ -53,23 +53,31 @@ prepare() {
       ;;
     unannotated_net)
       # Drop the first net of the root that has a plainly named driver and a load. The report of
-      # unannotated nets must then list that driver.
+      # unannotated nets must then list that driver, by its name in the SPEF's name map.
       mirror "$partition" "$folder/root"
-      rm "$folder/root/parasitics/ss.spef"
+      rm "$folder/root/parasitics/SS.spef"
       awk '
+        /^\*NAME_MAP/ { mapping = 1; print; next }
+        mapping && /^\*[0-9]+ / { names[$1] = $2; print; next }
+        mapping { mapping = 0 }
         /^\*D_NET/ { block = $0 "\n"; inside = 1; driver = ""; load = 0; net = $2; next }
         inside && /^\*I [^\/\\]+:[^ ]+ O( |$)/ { driver = $2 }
         inside && /^\*I .* I( |$)/ { load = 1 }
         inside { block = block $0 "\n" }
         inside && /^\*END/ {
           inside = 0
-          if (!dropped && driver != "" && load) { dropped = net; sub(":", "/", driver); listed = driver; next }
+          if (!dropped && driver != "" && load) {
+            dropped = net
+            split(driver, parts, ":")
+            listed = ((parts[1] in names) ? names[parts[1]] : parts[1]) "/" parts[2]
+            next
+          }
           printf "%s", block
           next
         }
         !inside { print }
         END { if (dropped) print dropped, listed > "/dev/stderr" }
-      ' "$partition/parasitics/ss.spef" > "$folder/root/parasitics/ss.spef" 2> "$folder/dropped.txt"
+      ' "$partition/parasitics/SS.spef" > "$folder/root/parasitics/SS.spef" 2> "$folder/dropped.txt"
       read -r net driver < "$folder/dropped.txt"
       [ -n "${driver:-}" ] || return 1
       FLAT_ROOT=$folder/root
