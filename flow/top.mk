@@ -1,7 +1,7 @@
 # Top level flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_ECO_CORES ?= 8
 TOP_BUILD = $(CURDIR)/build/flow/top
 ABSTRACT_DIR = $(CURDIR)/build/abstracts

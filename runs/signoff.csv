@@ -27,15 +27,36 @@ tlbi_slice,bench_lookup_fill_rate_pct,100
 tlbi_slice,bench_lookup_rate_pct,100
 tlbi_slice,bench_walk_lookup_rate_pct,50
 tlbi_slice,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_slice,cell_area_um2,3610.12
+tlbi_slice,cell_area_um2,3609.48
 tlbi_slice,core_area_um2,16690.9
 tlbi_slice,die_area_um2,17373
 tlbi_slice,excepted_endpoints,0
 tlbi_slice,exceptions,2
-tlbi_slice,hold_slack_ns,0.004995
+tlbi_slice,hold_slack_ns,0.004831
 tlbi_slice,period_ns,1
-tlbi_slice,power_mw,62.4325
-tlbi_slice,setup_slack_ns,0.021027
+tlbi_slice,power_mw,62.4327
+tlbi_slice,setup_slack_ns,0.01002
 tlbi_slice,synth_cells,24084
 tlbi_slice,timed_endpoints,17054
-tlbi_slice,wire_length_um,200957
+tlbi_slice,wire_length_um,200938
+tlbi_top,bench_discarded_fill_pct,19.5
+tlbi_top,bench_fill_rate_pct,50
+tlbi_top,bench_full_scan_cycles,511
+tlbi_top,bench_hit_latency_cycles,7
+tlbi_top,bench_lookup_fill_rate_pct,100
+tlbi_top,bench_lookup_rate_pct,100
+tlbi_top,bench_walk_lookup_rate_pct,50
+tlbi_top,bench_warm_lookup_fill_rate_pct,99.7
+tlbi_top,cell_area_um2,2134.4
+tlbi_top,core_area_um2,115259
+tlbi_top,die_area_um2,116802
+tlbi_top,excepted_endpoints,1060
+tlbi_top,exceptions,62
+tlbi_top,hold_slack_ns,0.005965
+tlbi_top,max_delays_ns,1
+tlbi_top,period_ns,1
+tlbi_top,power_mw,277.278
+tlbi_top,setup_slack_ns,-2.4711
+tlbi_top,synth_cells,13096
+tlbi_top,timed_endpoints,14386
+tlbi_top,wire_length_um,201742

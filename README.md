@@ -4,29 +4,32 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Placed top level](doc/images/tlbi_top_placed.png)
 
-The design is **not signed off**. Both partitions are routed to GDS with no router violation and have had a full sign-off run, and the top has been routed on partition views. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
+The design is **not signed off**. Both partitions give SIGNOFF PASS on their routed databases, and the top is routed to GDS with both partitions and the sensor in place and has had a full sign-off run. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +21.5 ps, root +144.2 ps | runs 015, 016 (sign-off) |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +2.7 ps, root +4.4 ps at FF | runs 015, 016 (sign-off) |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +21.0 ps, root +144.2 ps, top +12.9 ps | runs 023, 016, 024 (sign-off) |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +5.0 ps, root +4.4 ps, top +6.0 ps at FF | runs 023, 016, 024 (sign-off) |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | hold -6.6 ps at FF in `func` on 49 endpoints from clk inputs; setup +16.7 ps at SS, shift passes | `make flat-timing`, run 024 |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
-| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,778 routed | runs 003, 015 |
+| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,794 routed | runs 003, 023 |
 | cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 014 |
-| cells, top's own (plan 12,000) | 24,000 | 13,040 at synthesis | run 010 |
+| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, not counted routed | run 024 |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
 | outline | near square, 1:1 to 1.25:1 | 350.4 x 333.4 um, 1.05:1 | run 009 |
-| partition utilization | 54% at the start | slice 54.0%, root 54.1% at placement; 55.7% and 59.9% routed | runs 008, 015, 014 |
-| channels between partitions | at most 12 um | 6.0 um (spine 54.0 um, reported apart) | `make check-targets-top` on the placed top |
-| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | runs 015, 014, 010 |
-| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | runs 015, 016 (sign-off) |
-| static IR, top (estimate) | 1.5% | VDD 1.24%, VSS 1.35%, VDDA 1.33%, VSSA 1.02% on the placed estimate | run 020 |
-| DRC and LVS, partitions | no class beyond a stock block's | slice and root pass | runs 015, 016 (sign-off) |
+| partition utilization | 54% at the start | slice 53.9%, root 54.1% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`; runs 023, 014 |
+| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 024 |
+| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 024 |
+| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, runs 023, 014, 024 |
+| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | runs 023, 016 (sign-off) |
+| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 024 (sign-off) |
+| static IR, summed | 2% | not run on the figures of run 024 | `make ir-split`, run 024 |
+| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows) | runs 023, 016, 024 (sign-off) |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 26 and 17, top 29 and 20 | `signoff run --only mutants` |
 | coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
 
@@ -36,19 +39,22 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | last full sign-off run | open |
 |---|---|---|---|
-| `tlbi_slice` | routed, two ECO rounds, GDS | SIGNOFF FAIL with 26 checks passed (run 015, commit 621da25) | slew on 4 pins, 332 ps against 320 ps at SS |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 023, commit 1fa1c04) | none |
 | `tlbi_root` | routed, GDS | SIGNOFF PASS (run 016, commit a63946c) | none |
-| `tlbi_top` | routed on the partitions' clock-tree views (run 021), its route on their final views not finished | none yet | every check |
+| `tlbi_top` | routed with the partitions and the sensor, GDS; rebuild with its ECO round under way | SIGNOFF FAIL with 26 checks passed (run 024, before its ECO round) | slew on 2 pins (351 ps against 320 ps at SS), shift setup on `hresetn` (constraint since changed), flat hold at FF |
 
-The project's own checks have these results on the latest databases: the target checks (`make check-targets-slice`, `-root`) and the scan shift simulation pass on the slice's and the root's final databases and netlists. Flat timing, the IR split and the top's target checks and scan shift wait for the top's final database and sign-off run. Each check was seen to fail on bad inputs: every scan shift and flat timing case fails as it must, and the target checks' cases were shown for 21 of their 26 targets, because the rest need a routed top.
+The project's own checks have these results on the final databases: the target checks (`make check-targets-slice`, `-root`, `-top`) and the scan shift simulation (`make scan-shift-slice`, `-root`, `-top`) pass on the slice and root; the top's target checks pass on its database of run 024. Flat timing on the top of run 024 passes in `shift` and at SS, and misses hold at FF in `func` by 6.6 ps, because it counts the port budgets from the mean of every register, partitions included. Each check was seen to fail on bad inputs: every scan shift and flat timing case fails as it must, and the target checks' cases were shown for 21 of their 26 targets.
 
 ## Known weaknesses
 
 - The root's mutation score is exactly at its bar (26 of 30). Of its survivors, a redirected queue-reservation counter, an uncompared tag bit and a wrong start bit at the largest page change port behaviour but are not reached by any run, bit 13 of the command count needs 8,192 commands in one reset period, and reservation counters that `rst_n` does not clear only reduce buffering after a mid-traffic reset.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
-- CI takes 31 minutes against its 20-minute aim, most of it the three mutation runs side by side.
-- Each round of the partitions' ECO reroutes a few dozen nets, but the detailed router walks the whole partition in each pass, so a round takes 40 to 50 minutes.
+- CI takes 26 minutes against its 20-minute aim, most of it the three mutation runs side by side.
+- Each ECO round reroutes a few dozen to a hundred nets, but the detailed router walks the whole level in its first pass, so a round takes 30 to 60 minutes, and `make signoff` from a clean checkout takes longer than a working day: the slice's flow and three rounds alone take about four hours.
+- The slice's worst slew pin stands 0.5 ps under the 320 ps limit at SS (run 023), on a fill write-enable net that the ECO's extraction reads lighter than sign-off's.
+- The slice's three ECO rounds ran before the ECO script applied the flow's dont-use list, so their repair may have used cells that the flow's own stages leave out. The slice's sign-off passed with them.
+- The top's database on record was placed, clocked and routed on the slice's Liberty of its second ECO round, and finished and signed off with the third round's views, whose LEF is the same. A build from a clean checkout uses the third round's views throughout, and it also drops the 21 buffers without a load that this database keeps.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 - `make signoff` has not yet been run from a clean checkout. Its steps have each been run on their own.
 
@@ -66,7 +72,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make root-place`, `make top-place` | the flow of one level through placement |
 | `make slice-route`, `make root-route`, `make top-route` | the flow of one level through detailed routing |
-| `make slice-eco2`, `make root-base` | a partition's final database and GDS (the slice after its two ECO rounds) |
+| `make slice-eco3`, `make root-base`, `make top-eco` | a level's final database and GDS (the slice after its three ECO rounds, the top after its one) |
 | `make slice-views`, `make root-views`, `make top-views` | the hand-off views of a level in `build/views/NAME`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
 | `make slice-check-floorplan`, `make root-check-floorplan` | the floorplan and scan check of a placed partition |
 | `make check-targets-slice`, `-root`, `-top` | the targets that `signoff` does not measure, on a level's final database |
@@ -77,7 +83,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above; each step's log in `build/signoff_steps` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (31 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 9769513.
+The test command is `.ci/run`, which runs `make -j4 ci` (26 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 156a5fe.
 
 ## Documents
 
