@@ -35,3 +35,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,top,1cd90a5+,signoff,9.1,0.0,7.5,0,,,,first pass on final views without drc: 19 passed; gatesim and equiv (open scan pins), structure, crossings, power, ir, slack (shift), electrical (10 slew pins at 387 ps), levels, record failed
 023,slice,cdddc15,eco,21.0,0.0,,0,0,3610.1,25794,third ECO round: slew margin 25%; 14 slew buffers and 2 hold buffers; 82 nets rerouted in 38 minutes on 8 threads
 023,slice,cdddc15,signoff,21.0,0.0,5.0,0,0,3610.1,25794,SIGNOFF PASS; worst slew 319.5 ps at SS; IR 0.24%; port skew 25.8 ps
+025,slice,1f60d81,signoff,10.0,0.0,4.8,0,0,,25792,clean rebuild; ECO rounds with the dont-use list; SIGNOFF PASS
+025,root,1f60d81,signoff,144.2,0.0,4.4,0,0,3607.3,16787,clean rebuild; same database as run 014; SIGNOFF PASS
+025,top,8a85ee9,eco,7.9,0.0,10.1,0,,,,clean rebuild on 8 threads; clk inputs hold-repaired 20 ps past budget; 29 slew and 11 hold buffers in the ECO round; not signed off yet

@@ -10,8 +10,8 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS on their rou
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +21.0 ps, root +144.2 ps, top +12.9 ps | runs 023, 016, 024 (sign-off) |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +5.0 ps, root +4.4 ps, top +6.0 ps at FF | runs 023, 016, 024 (sign-off) |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +12.9 ps | runs 025, 025, 024 (sign-off) |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +6.0 ps at FF | runs 025, 025, 024 (sign-off) |
 | flat timing of the subsystem, SS and FF, both modes | slack at least 0 | hold -6.6 ps at FF in `func` on 49 endpoints from clk inputs; setup +16.7 ps at SS, shift passes | `make flat-timing`, run 024 |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
@@ -39,9 +39,9 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | last full sign-off run | open |
 |---|---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 023, commit 1fa1c04) | none |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 016, commit a63946c) | none |
-| `tlbi_top` | routed with the partitions and the sensor, GDS; rebuild with its ECO round under way | SIGNOFF FAIL with 26 checks passed (run 024, before its ECO round) | slew on 2 pins (351 ps against 320 ps at SS), shift setup on `hresetn` (constraint since changed), flat hold at FF |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 025, commit 1f60d81, built from an empty build folder) | none |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 025, commit 1f60d81, built from an empty build folder; same database as run 016) | none |
+| `tlbi_top` | routed with the partitions and the sensor, GDS; rebuilt with its ECO round in run 025, not yet signed off | SIGNOFF FAIL with 26 checks passed (run 024, before its ECO round) | slew on 2 pins (351 ps against 320 ps at SS), shift setup on `hresetn` (constraint since changed), flat hold at FF |
 
 The project's own checks have these results on the final databases: the target checks (`make check-targets-slice`, `-root`, `-top`) and the scan shift simulation (`make scan-shift-slice`, `-root`, `-top`) pass on the slice and root; the top's target checks pass on its database of run 024. Flat timing on the top of run 024 passes in `shift` and at SS, and misses hold at FF in `func` by 6.6 ps, because it counts the port budgets from the mean of every register, partitions included. Each check was seen to fail on bad inputs: every scan shift and flat timing case fails as it must, and the target checks' cases were shown for 21 of their 26 targets.
 
@@ -52,8 +52,7 @@ The project's own checks have these results on the final databases: the target c
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
 - CI takes 26 minutes against its 20-minute aim, most of it the three mutation runs side by side.
 - Each ECO round reroutes a few dozen to a hundred nets, but the detailed router walks the whole level in its first pass, so a round takes 30 to 60 minutes, and `make signoff` from a clean checkout takes longer than a working day: the slice's flow and three rounds alone take about four hours.
-- The slice's worst slew pin stands 0.5 ps under the 320 ps limit at SS (run 023), on a fill write-enable net that the ECO's extraction reads lighter than sign-off's.
-- The slice's three ECO rounds ran before the ECO script applied the flow's dont-use list, so their repair may have used cells that the flow's own stages leave out. The slice's sign-off passed with them.
+- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 025), at the 30 ps limit of the clock check, which sign-off passed.
 - The top's database on record was placed, clocked and routed on the slice's Liberty of its second ECO round, and finished and signed off with the third round's views, whose LEF is the same. A build from a clean checkout uses the third round's views throughout, and it also drops the 21 buffers without a load that this database keeps.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 - `make signoff` has not yet been run from a clean checkout. Its steps have each been run on their own.
