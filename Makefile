@@ -71,39 +71,67 @@ ci-top-early: ci-slice-flow ci-root-early
 
 # Sign-off: every level from its RTL to GDS and views, the sign-off command at every level, partitions
 # first, then the project's own checks. Each step runs even when an earlier one has failed, so that one
-# run lists every miss, and the last step fails if any step did. Each step's log and exit code are kept
-# in build/signoff_steps.
+# run lists every miss, and the last step fails if any step did. Steps that do not wait for each other run
+# side by side: the two partitions, then the partitions' sign-off beside the top's flow. Each step's log
+# and exit code are kept in build/signoff_steps.
 SIGNOFF_STEPS_DIR = build/signoff_steps
 SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views signoff-top \
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases
+SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff signoff-slice signoff-root signoff-top ir-split
+# Steps that each step waits for
+signoff_after_signoff-slice = slice-views
+signoff_after_signoff-root = root-views
+signoff_after_top-views = slice-views root-views
+signoff_after_signoff-top = top-views signoff-slice signoff-root
+signoff_after_scan-shift-slice = slice-views
+signoff_after_scan-shift-root = root-views
+signoff_after_scan-shift-top = top-views
+signoff_after_check-targets-slice = slice-views
+signoff_after_check-targets-root = root-views
+signoff_after_check-targets-top = top-views
+signoff_after_flat-timing = signoff-slice signoff-root signoff-top
+signoff_after_ir-split = signoff-slice signoff-root signoff-top
+signoff_after_scan-shift-cases = slice-views
+
+# Threads of each sign-off run: the partitions' runs share the machine with the top's flow
+SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12
+
+.PHONY: signoff signoff-steps
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
 	mkdir -p $(SIGNOFF_STEPS_DIR)
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) -j1 $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STEPS_DIR)/$$step.exit; \
-	  echo "signoff: $$step exit $$(cat $(SIGNOFF_STEPS_DIR)/$$step.exit)"; \
-	done
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-steps
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_STEPS_DIR)/$$step.exit)" != 0 ]; then echo "signoff: FAIL $$step"; failed=1; fi; \
 	done; \
 	exit $$failed
 
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_STEPS_DIR)/$(step).exit)
+
+# Record a step's exit code and go on, so that the steps after it still run
+.SECONDEXPANSION:
+$(SIGNOFF_STEPS_DIR)/%.exit: $$(foreach step,$$(signoff_after_$$*),$(SIGNOFF_STEPS_DIR)/$$(step).exit)
+	@echo "signoff: $* started $$(date +%H:%M)"
+	@$(MAKE) -j1 $* $(SIGNOFF_STEP_CORES) > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; \
+	echo $$? > $@; \
+	echo "signoff: $* exit $$(cat $@) at $$(date +%H:%M)"
+
 # Full runs write to build/signoff/NAME, where the top's levels check reads the partitions' verdicts
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_CORES ?= 8
+SIGNOFF_CORES_slice ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_root ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_top ?= $(SIGNOFF_CORES)
 signoff-slice:
-	signoff run signoff/tlbi_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/tlbi_slice.toml -j $(SIGNOFF_CORES_slice) $(SIGNOFF_FLAGS)
 signoff-root:
-	signoff run signoff/tlbi_root.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/tlbi_root.toml -j $(SIGNOFF_CORES_root) $(SIGNOFF_FLAGS)
 signoff-top:
-	signoff run signoff/tlbi_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/tlbi_top.toml -j $(SIGNOFF_CORES_top) $(SIGNOFF_FLAGS)
 
 ir-split:
 	scripts/ir_split.py build/signoff/tlbi_top/report.json build/signoff/tlbi_slice/report.json \
