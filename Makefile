@@ -95,6 +95,8 @@ signoff_after_check-targets-top = top-views
 signoff_after_flat-timing = signoff-slice signoff-root signoff-top
 signoff_after_ir-split = signoff-slice signoff-root signoff-top
 signoff_after_scan-shift-cases = slice-views
+signoff_after_check-targets-cases = slice-views root-views top-views
+signoff_after_flat-timing-cases = signoff-slice signoff-root signoff-top
 
 # Threads of each sign-off run: the partitions' runs share the machine with the top's flow
 SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12
