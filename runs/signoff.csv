@@ -47,16 +47,16 @@ tlbi_top,bench_lookup_fill_rate_pct,100
 tlbi_top,bench_lookup_rate_pct,100
 tlbi_top,bench_walk_lookup_rate_pct,50
 tlbi_top,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_top,cell_area_um2,2134.4
+tlbi_top,cell_area_um2,2191.3
 tlbi_top,core_area_um2,115259
 tlbi_top,die_area_um2,116802
-tlbi_top,excepted_endpoints,1060
+tlbi_top,excepted_endpoints,1058
 tlbi_top,exceptions,62
-tlbi_top,hold_slack_ns,0.005965
+tlbi_top,hold_slack_ns,0.010096
 tlbi_top,max_delays_ns,1
 tlbi_top,period_ns,1
-tlbi_top,power_mw,277.278
-tlbi_top,setup_slack_ns,-2.4711
+tlbi_top,power_mw,277.306
+tlbi_top,setup_slack_ns,0.005633
 tlbi_top,synth_cells,13096
 tlbi_top,timed_endpoints,14386
-tlbi_top,wire_length_um,201742
+tlbi_top,wire_length_um,201375

@@ -2,7 +2,7 @@
 
 read_db $::env(CHECK_ODB)
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+odb::read_db $start_db $::env(CHECK_FLOORPLAN_ODB)
 set start_block [[$start_db getChip] getBlock]
 
 # Add the register files unplaced, which the utilization counts all the same
