@@ -1498,6 +1498,7 @@ module tlbi_tb;
     logic [15:0] vmid = word[31:16];
     logic [15:0] asid = word[47:32];
     logic [35:0] pages [$];
+    logic [35:0] tag_flips [$];
     logic [36:0] span;
     int          shift;
 
@@ -1534,6 +1535,10 @@ module tlbi_tb;
     pages.push_back({first_page[35:8] ^ 28'h4, 8'(first_page[7:0] - 8'd1)});
     pages.push_back({28'(rng.next()), 8'(rng.next())});
 
+    // Add the first page's tag with each bit flipped, each in a set of its own
+    for (int bit_index = 0; bit_index < 28; bit_index++)
+      tag_flips.push_back({first_page[35:8] ^ (28'd1 << bit_index), 8'(first_page[7:0] + 8'(bit_index * 9 + 5))});
+
     foreach (pages[index]) begin
       if (index % 4 == 3) begin
         add_member(pages[index], vmid, asid, 1'b1);
@@ -1544,6 +1549,8 @@ module tlbi_tb;
         add_member(pages[index], vmid ^ 16'h0001, asid, 1'b0);
       end
     end
+    foreach (tag_flips[index])
+      add_member(tag_flips[index], vmid, asid, 1'b0);
   endfunction
 
   // Fill the population into every slice and check that each entry hits
@@ -1632,6 +1639,8 @@ module tlbi_tb;
     words.push_back(command_range(16'h0042, 16'h0007, {28'h7FF_FFFF, 8'hFC}, 2'd0, 20'd7, 1'b0));
     names.push_back("VA limited at the largest page");
     words.push_back(command_range(16'h0042, 16'h0007, {28'hFFF_FFF0, 8'h40}, 2'd2, 20'hFFFF0, 1'b0));
+    names.push_back("VA limited at the largest page inside the last 1 MB region");
+    words.push_back(command_range(16'h0042, 16'h0007, {28'hFFF_FFFF, 8'hC4}, 2'd0, 20'h00100, 1'b0));
     names.push_back("VA with reserved bits set");
     words.push_back(command_range(16'h0042, 16'h0007, base + 36'h9, 2'd0, 20'd4, 1'b0)
                     | {8'hA5, 20'h0, 36'h0, 16'h0, 16'h0, 16'h0, 9'h1FF, 7'h0});
