@@ -1603,6 +1603,32 @@ module tlbi_tb;
     logic [15:0] ids [$];
     logic [15:0] id;
     longint      seen;
+    longint      reported;
+
+    // Count past bit 13 of CMD_STATUS and of every generation while the fill window runs
+    start_case("CMD_STATUS and the generations past 8192 commands in one reset period");
+    for (int index = 0; index < 8448; index++)
+      if (index % 64 == 63)
+        send_sync(id);
+      else if (index % 4 == 1)
+        send_command(one_page(16'h0D0D, fresh_page()));
+      else if (index % 8 == 3)
+        send_command(command_word(4'(5 + index % 11), 16'h0D0D, 16'h0001, 16'(index)));
+      else
+        send_command(command_word(OP_INV_ALL, 16'h0D0D, 16'h0001, 16'h0000));
+    reported = 0;
+    while ((cmd_queue.size() > 0 || have_command) && cycle < 40000) begin
+      @(posedge clk);
+      if (commands_sent >= reported + 2048) begin
+        reported += 2048;
+        note($sformatf("%0d commands taken", commands_sent));
+      end
+    end
+    wait_commands_sent(100);
+    sync_and_wait(4000);
+    check_command_status();
+    for (int port = 0; port < PORTS; port++)
+      check_generation_exact(port);
 
     wait_fill_window();
 
