@@ -1738,6 +1738,8 @@ module tlbi_tb;
     target_t     target;
     logic [35:0] page;
     target_t     targets [PORTS][$];
+    logic [35:0] resident [$];
+    longint      stall_counts [PORTS];
     int unsigned written_total;
     int unsigned discarded_total;
 
@@ -1795,44 +1797,65 @@ module tlbi_tb;
     quiesce();
     check_generation_exact(0);
 
-    start_case("exhausted credits behind a discard hold on slice 0");
+    // Hold one slice's walker at a time while the other three run free, so
+    // that its root queue alone fills. The slices have equal queues and
+    // credits, so the link must stall after the same count of commands. The
+    // first commands remove entries of the held slice, where a lost message shows.
     ahb_write(REG_FILL_CTRL, 32'h0000_FF04);
     wait_cycles(40);
-    write_one_fill(0, entry);
-    make_discards(0, 4);
-    wait_busy(32'h0000_1000, 32'h0000_1000, 400, flag);
-    if (!flag)
-      report_error("ahb", "BUSY shows no fill hold on slice 0 after four discards in a row");
-    frozen = model.issued;
-    earlier = commands_sent;
-    for (int index = 0; index < 200; index++) begin
-      send_command(one_page(16'h0D0D, fresh_page()));
-      if (index % 25 == 24) begin
-        send_sync(id);
-        ids.push_back(id);
+    for (int port = 0; port < PORTS; port++) begin
+      start_case($sformatf("exhausted credits and a full root queue behind a discard hold on slice %0d", port));
+      check_generation_exact(port);
+      resident.delete();
+      for (int index = 0; index < 24; index++) begin
+        resident.push_back(fresh_page());
+        send_fill(port, translation(resident[index], 16'h0E10, 16'h0005), longint'(model.issued), model.epoch);
       end
+      wait_fills_done(1000, port);
+      make_discards(port, 4);
+      wait_busy(32'h0000_1000 << port, 32'h0000_1000 << port, 400, flag);
+      if (!flag)
+        report_error("ahb", $sformatf("BUSY shows no fill hold on slice %0d after four discards in a row", port));
+      frozen = model.issued;
+      earlier = commands_sent;
+      for (int index = 0; index < 200; index++) begin
+        if (index < resident.size())
+          send_command(one_page(16'h0E10, resident[index]));
+        else
+          send_command(one_page(16'h0D0D, fresh_page()));
+        if (index % 25 == 24) begin
+          send_sync(id);
+          ids.push_back(id);
+        end
+      end
+      wait_link_stall(4000, flag);
+      stall_counts[port] = commands_sent - earlier;
+      note($sformatf("the link stalled after %0d commands behind the hold", stall_counts[port]));
+      if (!flag)
+        report_error("cmd", $sformatf("cmd_ready never fell while slice %0d held its walker", port));
+      else if (stall_counts[port] != stall_counts[0])
+        report_error("cmd", $sformatf("the link took %0d commands behind a hold of slice %0d and %0d behind slice 0, but every slice has the same queue and credits",
+                                      stall_counts[port], port, stall_counts[0]));
+      if (sync_seen_cycle.exists(ids[0]))
+        report_error("cmd_done", $sformatf("SYNC %04h completed while slice %0d held its walker", ids[0], port));
+      page = fresh_page();
+      walker_skip[{2'(port), page}] = 1'b1;
+      miss_on(port, page, 16'h0E0E, 16'h0003, miss);
+      if (miss.generation != frozen)
+        report_error($sformatf("lookup%0d", port), $sformatf("generation %0d during the hold, expected it held at %0d",
+                                                             miss.generation, frozen));
+      entry = translation(page, 16'h0E0E, 16'h0003);
+      send_fill(port, entry, miss.generation, miss.epoch);
+      foreach (ids[index])
+        wait_sync(ids[index], 8000, seen);
+      wait_commands_sent(2000);
+      ids.delete();
+      lookup(port, page, 16'h0E0E, 16'h0003, expect_hit(entry));
+      foreach (resident[index])
+        lookup(port, resident[index], 16'h0E10, 16'h0005, expect_miss());
+      quiesce();
+      check_generation_exact(port);
     end
-    wait_link_stall(4000, flag);
-    note($sformatf("the link stalled after %0d commands behind the hold", commands_sent - earlier));
-    if (!flag)
-      report_error("cmd", "cmd_ready never fell while slice 0 held its walker");
-    if (sync_seen_cycle.exists(ids[0]))
-      report_error("cmd_done", $sformatf("SYNC %04h completed while slice 0 held its walker", ids[0]));
-    page = fresh_page();
-    walker_skip[{2'd0, page}] = 1'b1;
-    miss_on(0, page, 16'h0E0E, 16'h0003, miss);
-    if (miss.generation != frozen)
-      report_error("lookup0", $sformatf("generation %0d during the hold, expected it held at %0d",
-                                        miss.generation, frozen));
-    entry = translation(page, 16'h0E0E, 16'h0003);
-    send_fill(0, entry, miss.generation, miss.epoch);
-    foreach (ids[index])
-      wait_sync(ids[index], 8000, seen);
-    wait_commands_sent(2000);
-    ids.delete();
-    lookup(0, page, 16'h0E0E, 16'h0003, expect_hit(entry));
-    quiesce();
-    check_generation_exact(0);
     ahb_write(REG_FILL_CTRL, FILL_CTRL_RESET);
 
     start_case("long back-pressure on every valid/ready port");
