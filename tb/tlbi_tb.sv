@@ -1498,6 +1498,7 @@ module tlbi_tb;
     logic [15:0] vmid = word[31:16];
     logic [15:0] asid = word[47:32];
     logic [35:0] pages [$];
+    logic [35:0] tag_flips [$];
     logic [36:0] span;
     int          shift;
 
@@ -1534,6 +1535,10 @@ module tlbi_tb;
     pages.push_back({first_page[35:8] ^ 28'h4, 8'(first_page[7:0] - 8'd1)});
     pages.push_back({28'(rng.next()), 8'(rng.next())});
 
+    // Add the first page's tag with each bit flipped, each in a set of its own
+    for (int bit_index = 0; bit_index < 28; bit_index++)
+      tag_flips.push_back({first_page[35:8] ^ (28'd1 << bit_index), 8'(first_page[7:0] + 8'(bit_index * 9 + 5))});
+
     foreach (pages[index]) begin
       if (index % 4 == 3) begin
         add_member(pages[index], vmid, asid, 1'b1);
@@ -1544,6 +1549,8 @@ module tlbi_tb;
         add_member(pages[index], vmid ^ 16'h0001, asid, 1'b0);
       end
     end
+    foreach (tag_flips[index])
+      add_member(tag_flips[index], vmid, asid, 1'b0);
   endfunction
 
   // Fill the population into every slice and check that each entry hits
@@ -1596,6 +1603,32 @@ module tlbi_tb;
     logic [15:0] ids [$];
     logic [15:0] id;
     longint      seen;
+    longint      reported;
+
+    // Count past bit 13 of CMD_STATUS and of every generation while the fill window runs
+    start_case("CMD_STATUS and the generations past 8192 commands in one reset period");
+    for (int index = 0; index < 8448; index++)
+      if (index % 64 == 63)
+        send_sync(id);
+      else if (index % 4 == 1)
+        send_command(one_page(16'h0D0D, fresh_page()));
+      else if (index % 8 == 3)
+        send_command(command_word(4'(5 + index % 11), 16'h0D0D, 16'h0001, 16'(index)));
+      else
+        send_command(command_word(OP_INV_ALL, 16'h0D0D, 16'h0001, 16'h0000));
+    reported = 0;
+    while ((cmd_queue.size() > 0 || have_command) && cycle < 40000) begin
+      @(posedge clk);
+      if (commands_sent >= reported + 2048) begin
+        reported += 2048;
+        note($sformatf("%0d commands taken", commands_sent));
+      end
+    end
+    wait_commands_sent(100);
+    sync_and_wait(4000);
+    check_command_status();
+    for (int port = 0; port < PORTS; port++)
+      check_generation_exact(port);
 
     wait_fill_window();
 
@@ -1632,6 +1665,8 @@ module tlbi_tb;
     words.push_back(command_range(16'h0042, 16'h0007, {28'h7FF_FFFF, 8'hFC}, 2'd0, 20'd7, 1'b0));
     names.push_back("VA limited at the largest page");
     words.push_back(command_range(16'h0042, 16'h0007, {28'hFFF_FFF0, 8'h40}, 2'd2, 20'hFFFF0, 1'b0));
+    names.push_back("VA limited at the largest page inside the last 1 MB region");
+    words.push_back(command_range(16'h0042, 16'h0007, {28'hFFF_FFFF, 8'hC4}, 2'd0, 20'h00100, 1'b0));
     names.push_back("VA with reserved bits set");
     words.push_back(command_range(16'h0042, 16'h0007, base + 36'h9, 2'd0, 20'd4, 1'b0)
                     | {8'hA5, 20'h0, 36'h0, 16'h0, 16'h0, 16'h0, 9'h1FF, 7'h0});
@@ -1703,6 +1738,8 @@ module tlbi_tb;
     target_t     target;
     logic [35:0] page;
     target_t     targets [PORTS][$];
+    logic [35:0] resident [$];
+    longint      stall_counts [PORTS];
     int unsigned written_total;
     int unsigned discarded_total;
 
@@ -1760,44 +1797,65 @@ module tlbi_tb;
     quiesce();
     check_generation_exact(0);
 
-    start_case("exhausted credits behind a discard hold on slice 0");
+    // Hold one slice's walker at a time while the other three run free, so
+    // that its root queue alone fills. The slices have equal queues and
+    // credits, so the link must stall after the same count of commands. The
+    // first commands remove entries of the held slice, where a lost message shows.
     ahb_write(REG_FILL_CTRL, 32'h0000_FF04);
     wait_cycles(40);
-    write_one_fill(0, entry);
-    make_discards(0, 4);
-    wait_busy(32'h0000_1000, 32'h0000_1000, 400, flag);
-    if (!flag)
-      report_error("ahb", "BUSY shows no fill hold on slice 0 after four discards in a row");
-    frozen = model.issued;
-    earlier = commands_sent;
-    for (int index = 0; index < 200; index++) begin
-      send_command(one_page(16'h0D0D, fresh_page()));
-      if (index % 25 == 24) begin
-        send_sync(id);
-        ids.push_back(id);
+    for (int port = 0; port < PORTS; port++) begin
+      start_case($sformatf("exhausted credits and a full root queue behind a discard hold on slice %0d", port));
+      check_generation_exact(port);
+      resident.delete();
+      for (int index = 0; index < 24; index++) begin
+        resident.push_back(fresh_page());
+        send_fill(port, translation(resident[index], 16'h0E10, 16'h0005), longint'(model.issued), model.epoch);
       end
+      wait_fills_done(1000, port);
+      make_discards(port, 4);
+      wait_busy(32'h0000_1000 << port, 32'h0000_1000 << port, 400, flag);
+      if (!flag)
+        report_error("ahb", $sformatf("BUSY shows no fill hold on slice %0d after four discards in a row", port));
+      frozen = model.issued;
+      earlier = commands_sent;
+      for (int index = 0; index < 200; index++) begin
+        if (index < resident.size())
+          send_command(one_page(16'h0E10, resident[index]));
+        else
+          send_command(one_page(16'h0D0D, fresh_page()));
+        if (index % 25 == 24) begin
+          send_sync(id);
+          ids.push_back(id);
+        end
+      end
+      wait_link_stall(4000, flag);
+      stall_counts[port] = commands_sent - earlier;
+      note($sformatf("the link stalled after %0d commands behind the hold", stall_counts[port]));
+      if (!flag)
+        report_error("cmd", $sformatf("cmd_ready never fell while slice %0d held its walker", port));
+      else if (stall_counts[port] != stall_counts[0])
+        report_error("cmd", $sformatf("the link took %0d commands behind a hold of slice %0d and %0d behind slice 0, but every slice has the same queue and credits",
+                                      stall_counts[port], port, stall_counts[0]));
+      if (sync_seen_cycle.exists(ids[0]))
+        report_error("cmd_done", $sformatf("SYNC %04h completed while slice %0d held its walker", ids[0], port));
+      page = fresh_page();
+      walker_skip[{2'(port), page}] = 1'b1;
+      miss_on(port, page, 16'h0E0E, 16'h0003, miss);
+      if (miss.generation != frozen)
+        report_error($sformatf("lookup%0d", port), $sformatf("generation %0d during the hold, expected it held at %0d",
+                                                             miss.generation, frozen));
+      entry = translation(page, 16'h0E0E, 16'h0003);
+      send_fill(port, entry, miss.generation, miss.epoch);
+      foreach (ids[index])
+        wait_sync(ids[index], 8000, seen);
+      wait_commands_sent(2000);
+      ids.delete();
+      lookup(port, page, 16'h0E0E, 16'h0003, expect_hit(entry));
+      foreach (resident[index])
+        lookup(port, resident[index], 16'h0E10, 16'h0005, expect_miss());
+      quiesce();
+      check_generation_exact(port);
     end
-    wait_link_stall(4000, flag);
-    note($sformatf("the link stalled after %0d commands behind the hold", commands_sent - earlier));
-    if (!flag)
-      report_error("cmd", "cmd_ready never fell while slice 0 held its walker");
-    if (sync_seen_cycle.exists(ids[0]))
-      report_error("cmd_done", $sformatf("SYNC %04h completed while slice 0 held its walker", ids[0]));
-    page = fresh_page();
-    walker_skip[{2'd0, page}] = 1'b1;
-    miss_on(0, page, 16'h0E0E, 16'h0003, miss);
-    if (miss.generation != frozen)
-      report_error("lookup0", $sformatf("generation %0d during the hold, expected it held at %0d",
-                                        miss.generation, frozen));
-    entry = translation(page, 16'h0E0E, 16'h0003);
-    send_fill(0, entry, miss.generation, miss.epoch);
-    foreach (ids[index])
-      wait_sync(ids[index], 8000, seen);
-    wait_commands_sent(2000);
-    ids.delete();
-    lookup(0, page, 16'h0E0E, 16'h0003, expect_hit(entry));
-    quiesce();
-    check_generation_exact(0);
     ahb_write(REG_FILL_CTRL, FILL_CTRL_RESET);
 
     start_case("long back-pressure on every valid/ready port");
