@@ -227,7 +227,7 @@ Each counterexample is a case of the top-level testbench.
    * - hold timeout
      - Set the discard limit to 2, cause two discards on slice 0 with unrelated invalidations, stop lookups and fills, then send an invalidation and a SYNC. ``cmd_done_valid`` rises within the hold timeout plus the walk.
    * - credits
-     - Hold slice 0's walker with a fill hold and send 12 one-page invalidations of cached pages and a SYNC. After ``cmd_done_id`` every page misses.
+     - Hold one slice's walker with a fill hold, for each slice in turn, and send 200 one-page invalidations with a SYNC after every 25, the first 24 of them for pages cached on that slice. The link stalls after the same count of commands for every slice, and after the last ``cmd_done_id`` every one of those pages misses.
    * - acknowledge order
      - Hold a hit response at port 0 with ``lookup0_resp_ready`` low, so that slice 0 acknowledges late, and send an invalidation, a SYNC, an invalidation and a SYNC. ``cmd_done_id`` returns the two identifiers in command order, neither before the response is taken.
    * - clear against set

@@ -38,3 +38,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,slice,1f60d81,signoff,10.0,0.0,4.8,0,0,,25792,clean rebuild; ECO rounds with the dont-use list; SIGNOFF PASS
 025,root,1f60d81,signoff,144.2,0.0,4.4,0,0,3607.3,16787,clean rebuild; same database as run 014; SIGNOFF PASS
 025,top,8a85ee9,eco,7.9,0.0,10.1,0,,,,clean rebuild on 8 threads; clk inputs hold-repaired 20 ps past budget; 29 slew and 11 hold buffers in the ECO round; not signed off yet
+026,slice,22df1aa,signoff,10.0,0.0,4.8,0,0,,25792,make signoff from an empty build folder; same database as run 025; SIGNOFF PASS
+026,root,22df1aa,signoff,144.2,0.0,4.4,0,0,3607.3,16787,make signoff from an empty build folder; same database as run 025; SIGNOFF PASS
+026,top,22df1aa,signoff,5.6,0.0,10.1,0,0,2191.3,16044,make signoff from an empty build folder; SIGNOFF PASS 29 checks; flat timing and IR split pass; the step check-targets-cases failed on a case script

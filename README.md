@@ -2,35 +2,35 @@
 
 Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant of a server SoC's system MMU. A root takes invalidation commands (by VMID, by ASID, by VA range, invalidate-all and SYNC) from the SMMU command engine, buffers them, converts each range into a set range and a tag mask, and sends per-slice messages down a credited tree to four slices. Each slice is a 1,024-entry, 4-way translation cache for one I/O port, with a lookup pipeline, a fill port from the table walker and a range walker that clears matching entries. The top level holds the tree and fill stations, an AHB-Lite register block, the readout of a thermal and droop sensor, and the sensor itself. The design is built on ASAP7 with OpenROAD-flow-scripts for 1.0 GHz at the SS corner, as two hardened partitions (`tlbi_slice`, placed four times, and `tlbi_root`) inside `tlbi_top`.
 
-![Placed top level](doc/images/tlbi_top_placed.png)
+![Routed top level](doc/images/tlbi_top_routed.png)
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS on their routed databases, and the top is routed to GDS with both partitions and the sensor in place and has had a full sign-off run. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
+The design is **not signed off**, because `make signoff` has not yet passed as one run. In its first run from a clean checkout (run 026, commit 22df1aa) every level gave SIGNOFF PASS, with the top routed to GDS around both partitions and the sensor, and flat timing, the IR split, the scan shift simulations and the target checks passed. One step failed: a bad-input case of the target check could not read its floorplan database, a fault of the case script that is fixed since. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +12.9 ps | runs 025, 025, 024 (sign-off) |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +6.0 ps at FF | runs 025, 025, 024 (sign-off) |
-| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | hold -6.6 ps at FF in `func` on 49 endpoints from clk inputs; setup +16.7 ps at SS, shift passes | `make flat-timing`, run 024 |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +5.6 ps | run 026 (sign-off) |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.1 ps at FF | run 026 (sign-off) |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +5.1 ps at SS, hold +5.4 ps at FF in `func`; `shift` passes (hold +5.4 ps at FF) | `make flat-timing`, run 026 |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
-| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,794 routed | runs 003, 023 |
-| cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 014 |
-| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, not counted routed | run 024 |
+| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,792 routed | runs 003, 026 |
+| cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 026 |
+| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, 16,044 routed | run 026 |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
 | outline | near square, 1:1 to 1.25:1 | 350.4 x 333.4 um, 1.05:1 | run 009 |
-| partition utilization | 54% at the start | slice 53.9%, root 54.1% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`; runs 023, 014 |
-| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 024 |
-| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 024 |
-| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, runs 023, 014, 024 |
-| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | runs 023, 016 (sign-off) |
-| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 024 (sign-off) |
-| static IR, summed | 2% | not run on the figures of run 024 | `make ir-split`, run 024 |
-| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows) | runs 023, 016, 024 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 26 and 17, top 29 and 20 | `signoff run --only mutants` |
+| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`, run 026 |
+| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 026 |
+| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 026 |
+| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, run 026 |
+| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | run 026 (sign-off) |
+| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 026 (sign-off) |
+| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split`, run 026 |
+| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | run 026 (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19, top 29 and 20 | `signoff run --only mutants`, after commit ae08cf3 |
 | coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
@@ -39,23 +39,21 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | last full sign-off run | open |
 |---|---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 025, commit 1f60d81, built from an empty build folder) | none |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 025, commit 1f60d81, built from an empty build folder; same database as run 016) | none |
-| `tlbi_top` | routed with the partitions and the sensor, GDS; rebuilt with its ECO round in run 025, not yet signed off | SIGNOFF FAIL with 26 checks passed (run 024, before its ECO round) | slew on 2 pins (351 ps against 320 ps at SS), shift setup on `hresetn` (constraint since changed), flat hold at FF |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 026, commit 22df1aa, `make signoff` from an empty build folder) | none |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 026, commit 22df1aa) | none |
+| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 026, commit 22df1aa) | none |
 
-The project's own checks have these results on the final databases: the target checks (`make check-targets-slice`, `-root`, `-top`) and the scan shift simulation (`make scan-shift-slice`, `-root`, `-top`) pass on the slice and root; the top's target checks pass on its database of run 024. Flat timing on the top of run 024 passes in `shift` and at SS, and misses hold at FF in `func` by 6.6 ps, because it counts the port budgets from the mean of every register, partitions included. Each check was seen to fail on bad inputs: every scan shift and flat timing case fails as it must, and the target checks' cases were shown for 21 of their 26 targets.
+In the same run the project's own checks passed on the final databases and netlists: the target checks (`make check-targets-slice`, `-root`, `-top`), the scan shift simulations (`make scan-shift-slice`, `-root`, `-top`), flat timing in both modes at SS and FF, the IR split and the four-state simulation. The bad-input cases of the scan shift simulation, flat timing and the IR split failed as they must. The target check's cases failed as a step, because the utilization cases read their floorplan from the slice's ECO folder, which has none. After the fix (commit ff2c5d0) all 26 cases fail as they must when run alone on the build of run 026, but `make signoff` has not yet passed as one run, and it stays in `signoff/pending`.
 
 ## Known weaknesses
 
-- The root's mutation score is exactly at its bar (26 of 30). Of its survivors, a redirected queue-reservation counter, an uncompared tag bit and a wrong start bit at the largest page change port behaviour but are not reached by any run, bit 13 of the command count needs 8,192 commands in one reset period, and reservation counters that `rst_n` does not clear only reduce buffering after a mid-traffic reset.
+- The root keeps two surviving mutants after the bench's tag-mask, command-count and discard-hold cases of commit ae08cf3. `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slice's walker never reads, and the sender's `tree_valid` stuck at 1 is masked at the top, where each station only takes a message whose `tree_slice` bit is set, and that bit is cleared whenever `tree_valid` is. Both rest on reading the RTL, not on a proof. The queue-reservation mutant is caught only because the simulator's power-up state leaves the counter too high, so a different power-up state could let it survive.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
-- CI takes 26 minutes against its 20-minute aim, most of it the three mutation runs side by side.
-- Each ECO round reroutes a few dozen to a hundred nets, but the detailed router walks the whole level in its first pass, so a round takes 30 to 60 minutes, and `make signoff` from a clean checkout takes longer than a working day: the slice's flow and three rounds alone take about four hours.
-- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 025), at the 30 ps limit of the clock check, which sign-off passed.
-- The top's database on record was placed, clocked and routed on the slice's Liberty of its second ECO round, and finished and signed off with the third round's views, whose LEF is the same. A build from a clean checkout uses the third round's views throughout, and it also drops the 21 buffers without a load that this database keeps.
+- The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
+- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
+- DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
-- `make signoff` has not yet been run from a clean checkout. Its steps have each been run on their own.
 
 ## Tools
 
@@ -82,7 +80,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (26 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 156a5fe.
+The test command is `.ci/run`, which runs `make -j4 ci` (11 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 22df1aa.
 
 ## Documents
 
