@@ -167,3 +167,14 @@ top-routed-picture:
 	LAYOUT_ODB=$(top_results)/6_final.odb LAYOUT_RESOLUTION=0.5 LAYOUT_PNG=$(TOP_BUILD)/tlbi_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/save_layout.tcl
 	convert $(TOP_BUILD)/tlbi_top_routed.png -colors 16 PNG8:doc/images/tlbi_top_routed.png
+
+# Pin order of every level's final database, one table a level in its views folder
+pin_order = mkdir -p $(CURDIR)/build/views/$(1) && set -o pipefail && \
+  PIN_ODB=$(2) openroad -no_splash -threads 1 -exit scripts/pin_order.tcl | tee $(CURDIR)/build/views/$(1)/$(1)_pins.txt && \
+  grep -q '^PIN ORDER: ' $(CURDIR)/build/views/$(1)/$(1)_pins.txt
+
+.PHONY: pin-order
+pin-order:
+	$(call pin_order,tlbi_slice,$(call final_results,tlbi_slice,slice)/6_final.odb)
+	$(call pin_order,tlbi_root,$(call final_results,tlbi_root,root)/6_final.odb)
+	$(call pin_order,tlbi_top,$(top_results)/6_final.odb)

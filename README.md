@@ -78,6 +78,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make ir-split` | the static IR of the top and each partition against their shares of 2% |
 | `make check-targets-cases`, `make scan-shift-cases`, `make flat-timing-cases` | the bad inputs on which each of those checks must fail |
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
+| `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which runs `make -j4 ci` (11 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 22df1aa.
@@ -88,4 +89,5 @@ The test command is `.ci/run`, which runs `make -j4 ci` (11 minutes in a fresh c
 - `doc/interface.rst`: ports, formats, registers and the outcome of every collision.
 - `doc/design_review.rst`: the review of the plan and the test that covers each finding.
 - `doc/models.rst`: the protocol models and what they found.
+- `doc/integration.rst`: the hand-off views, the pin order, clocks, budgets and supplies for the chip.
 - `runs/`: the table of runs and a record of each run that decided something.
