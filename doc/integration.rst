@@ -22,7 +22,7 @@ Hand-off views
      - yes
    * - ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - yes, timing model of the functional mode with the scan arcs
-     - no
+     - yes, timing model of the functional mode
    * - ``NAME.v``
      - yes
      - yes, with the partitions and the sensor as instances of their own views
@@ -31,14 +31,14 @@ Hand-off views
      - yes, the top's own nets
    * - ``NAME.sdc``
      - the functional budgets from which the timing models were written
-     - ``tlbi_top_func.sdc`` and ``tlbi_top_shift.sdc``
+     - ``tlbi_top_func.sdc`` and ``tlbi_top_shift.sdc``, and ``tlbi_top_model.sdc`` from which the timing models were written
    * - ``NAME_pins.txt``
      - yes
      - yes
 
 The sensor's views are kept in ``views/``: ``thermal_droop_sensor.lef``, its Liberty at SS, TT and FF and its Verilog model. The layout of the sensor is not part of the delivery, so its GDS cell must come from the analog team's library when the chip is streamed out.
 
-The top has no timing model of its own. You time it with its netlist and parasitics and the partitions' timing views, as sign-off does, or flat with every level's netlist and parasitics, as ``make flat-timing`` does. The SRAM and register-file views are typical only, so every figure that rests on them is an estimate.
+Every timing model is written from the level's routed netlist and parasitics at one corner, with propagated clocks and no source latency, so its arcs include the level's own clock insertion delay. The top's model is written through the partitions' models, so it leaves out paths inside the partitions, as they are registered at every port. Where you need the paths across the levels, time the subsystem flat with every level's netlist and parasitics, as ``make flat-timing`` does. The SRAM and register-file views are typical only, so every figure that rests on them is an estimate.
 
 Pin order
 ---------

@@ -132,12 +132,27 @@ TOP_VIEW_BUILD = $(CURDIR)/build/views/tlbi_top
 top_view_session = $(top_orfs) RUN_SCRIPT=$(CURDIR)/flow/tlbi_top/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(2) \
   VIEW_ODB=$(top_results)/6_final.odb VIEW_DIR=$(TOP_VIEW_BUILD) VIEW_CORNERS='ss tt ff' VIEW_MODE=$(2) run
 
-.PHONY: top-views
+# The timing models come from the functional constraints less the input drivers and derates, as the
+# partitions' do, because the chip counts its own drivers and derates into the arcs
+top_model_sdc = { grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/tlbi_top_func.sdc; \
+  cat constraints/tlbi_top_crossings.sdc; } > $(TOP_VIEW_BUILD)/tlbi_top_model.sdc
+top_timing_session = $(top_orfs) RUN_SCRIPT=$(CURDIR)/flow/tlbi_top/views_timing.tcl RUN_LOG_NAME_STEM=views_timing$(1) \
+  VIEW_ODB=$(top_results)/6_final.odb VIEW_DIR=$(TOP_VIEW_BUILD) VIEW_CORNER=$(1) run
+
+.PHONY: top-views top-timing-views
 top-views: top-eco
 	$(call top_view_session,views,)
 	$(call top_view_session,views_sdc,func)
 	$(call top_view_session,views_sdc,shift)
+	$(MAKE) --no-print-directory top-timing-views
 	cp $(top_results)/6_final.gds $(TOP_VIEW_BUILD)/tlbi_top.gds
+
+# One corner a session, so that each model has its own corner's delays alone
+top-timing-views:
+	$(top_model_sdc)
+	$(call top_timing_session,ss)
+	$(call top_timing_session,tt)
+	$(call top_timing_session,ff)
 
 # Static IR estimate of the grid, with the cells as placed, at the typical corner
 TOP_SENSOR_DIR ?= $(CURDIR)/views
