@@ -75,7 +75,7 @@ ci-top-early: ci-slice-flow ci-root-early
 # side by side: the two partitions, then the partitions' sign-off beside the top's flow. Each step's log
 # and exit code are kept in build/signoff_steps.
 SIGNOFF_STEPS_DIR = build/signoff_steps
-SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views signoff-top \
+SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-order signoff-top \
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases
@@ -86,6 +86,7 @@ signoff_after_signoff-slice = slice-views
 signoff_after_signoff-root = root-views
 signoff_after_top-views = slice-views root-views
 signoff_after_signoff-top = top-views signoff-slice signoff-root
+signoff_after_pin-order = top-views
 signoff_after_scan-shift-slice = slice-views
 signoff_after_scan-shift-root = root-views
 signoff_after_scan-shift-top = top-views
