@@ -53,7 +53,7 @@ In the same run the project's own checks passed on the final databases and netli
 - The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
 - The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
 - DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
-- The top's timing models are written with the hand-off views from commit 23a70aa on. They have been read back for their arcs, but no chip-level timing has been run on them against flat timing.
+- The top's timing models are written with the hand-off views from commit 23a70aa on. A few of their arcs were read, but no timing through them has been compared with flat timing.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 
 ## Tools
