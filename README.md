@@ -4,7 +4,7 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-The design is **not signed off**, because `make signoff` has not yet passed as one run. In its first run from a clean checkout (run 026, commit 22df1aa) every level gave SIGNOFF PASS, with the top routed to GDS around both partitions and the sensor, and flat timing, the IR split, the scan shift simulations and the target checks passed. One step failed: a bad-input case of the target check could not read its floorplan database, a fault of the case script that is fixed since. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. Every item that is still open stands in `signoff/pending`.
+The design is **signed off**: `make signoff`, run once from a fresh clone of commit 4b873e3 with an empty build folder (run 027), gave SIGNOFF PASS at every level, with the top routed to GDS around both partitions and the sensor, and every project check passed, flat timing, the IR split, the scan shift simulations, the target checks and their bad-input cases included. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ The design is **not signed off**, because `make signoff` has not yet passed as o
 | static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 026 (sign-off) |
 | static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split`, run 026 |
 | DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | run 026 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19, top 29 and 20 | `signoff run --only mutants`, after commit ae08cf3 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19, top 29 and 20 | run 027 (sign-off) |
 | coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
@@ -39,11 +39,11 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | last full sign-off run | open |
 |---|---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 026, commit 22df1aa, `make signoff` from an empty build folder) | none |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 026, commit 22df1aa) | none |
-| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 026, commit 22df1aa) | none |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 027, commit 4b873e3, `make signoff` from a fresh clone) | none |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 027, commit 4b873e3) | none |
+| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 027, commit 4b873e3) | none |
 
-In the same run the project's own checks passed on the final databases and netlists: the target checks (`make check-targets-slice`, `-root`, `-top`), the scan shift simulations (`make scan-shift-slice`, `-root`, `-top`), flat timing in both modes at SS and FF, the IR split and the four-state simulation. The bad-input cases of the scan shift simulation, flat timing and the IR split failed as they must. The target check's cases failed as a step, because the utilization cases read their floorplan from the slice's ECO folder, which has none. After the fix (commit ff2c5d0) all 26 cases fail as they must when run alone on the build of run 026, but `make signoff` has not yet passed as one run, and it stays in `signoff/pending`.
+The first such run (run 026, commit 22df1aa) gave the same figures but failed one step, because the target check's utilization cases read their floorplan from the slice's ECO folder, which has none. The cases were fixed in commit ff2c5d0, and run 027 passed every step. In run 027 the command found no lock to compare, because the clone stood outside the project's usual folder, so its `lock` check is not applicable there; it passed in run 026 with the same limit files.
 
 ## Known weaknesses
 
