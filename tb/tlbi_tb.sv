@@ -1233,6 +1233,30 @@ module tlbi_tb;
     wait_cycles(24);
   endtask
 
+  // Make every slice discard fills in a row at once. Take all the misses
+  // before the invalidation, because a slice already in its hold would keep
+  // the SYNC back.
+  task automatic make_discards_everywhere(int count);
+    miss_t       misses [PORTS][$];
+    miss_t       miss;
+    logic [35:0] page;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < count; index++) begin
+        page = fresh_page();
+        walker_skip[{2'(port), page}] = 1'b1;
+        miss_on(port, page, 16'h0E0E, 16'h0001, miss);
+        misses[port].push_back(miss);
+      end
+    send_command(one_page(16'h0D0D, fresh_page()));
+    sync_and_wait(4000);
+    for (int port = 0; port < PORTS; port++)
+      foreach (misses[port][index])
+        send_fill(port, translation(misses[port][index].page, 16'h0E0E, 16'h0001), misses[port][index].generation,
+                  misses[port][index].epoch);
+    wait_fills_done(1000);
+    wait_cycles(24);
+  endtask
+
   // A miss after every invalidation has finished returns exactly the count
   task automatic check_generation_exact(int port);
     miss_t       miss;
@@ -1740,11 +1764,12 @@ module tlbi_tb;
     target_t     targets [PORTS][$];
     logic [35:0] resident [$];
     longint      stall_counts [PORTS];
+    longint      count_before_reset;
     int unsigned written_total;
     int unsigned discarded_total;
 
-    wait_fill_window();
-
+    // Neither of the first two cases writes a fill, so run them inside the
+    // fill window that follows power-up
     start_case("full command buffer with every completion held");
     done_mode = READY_HELD;
     earlier = commands_sent;
@@ -1796,13 +1821,39 @@ module tlbi_tb;
     port_mode[0] = PORT_IDLE;
     quiesce();
     check_generation_exact(0);
+    wait_fill_window();
+
+    // Reset while every slice holds its walker and its root queue is full,
+    // so that each queue has all its places taken when rst_n falls. The
+    // cases below must then see the same stall count as before the reset.
+    start_case("rst_n alone with a full root queue on every slice behind discard holds");
+    ahb_write(REG_FILL_CTRL, 32'h0000_FF04);
+    wait_cycles(40);
+    make_discards_everywhere(4);
+    wait_busy(32'h0000_F000, 32'h0000_F000, 400, flag);
+    if (!flag)
+      report_error("ahb", "BUSY shows no fill hold on every slice after four discards in a row on each");
+    earlier = commands_sent;
+    for (int index = 0; index < 200; index++)
+      send_command(one_page(16'h0D0D, fresh_page()));
+    wait_link_stall(4000, flag);
+    count_before_reset = commands_sent - earlier;
+    note($sformatf("the link stalled after %0d commands behind holds on every slice", count_before_reset));
+    if (!flag)
+      report_error("cmd", "cmd_ready never fell while every slice held its walker");
+    clk_reset_fall();
+    while (edges_low < 8)
+      @(posedge clk);
+    flush_ports = 1'b1;
+    wait_cycles(2);
+    clk_reset_rise();
+    wait_fill_window();
 
     // Hold one slice's walker at a time while the other three run free, so
     // that its root queue alone fills. The slices have equal queues and
-    // credits, so the link must stall after the same count of commands. The
-    // first commands remove entries of the held slice, where a lost message shows.
-    ahb_write(REG_FILL_CTRL, 32'h0000_FF04);
-    wait_cycles(40);
+    // credits, and rst_n has emptied them, so the link must stall after the
+    // count seen before the reset. The first commands remove entries of the
+    // held slice, where a lost message shows.
     for (int port = 0; port < PORTS; port++) begin
       start_case($sformatf("exhausted credits and a full root queue behind a discard hold on slice %0d", port));
       check_generation_exact(port);
@@ -1833,9 +1884,9 @@ module tlbi_tb;
       note($sformatf("the link stalled after %0d commands behind the hold", stall_counts[port]));
       if (!flag)
         report_error("cmd", $sformatf("cmd_ready never fell while slice %0d held its walker", port));
-      else if (stall_counts[port] != stall_counts[0])
-        report_error("cmd", $sformatf("the link took %0d commands behind a hold of slice %0d and %0d behind slice 0, but every slice has the same queue and credits",
-                                      stall_counts[port], port, stall_counts[0]));
+      else if (stall_counts[port] != count_before_reset)
+        report_error("cmd", $sformatf("the link took %0d commands behind a hold of slice %0d after rst_n and %0d behind holds on every slice before it, but rst_n empties every queue",
+                                      stall_counts[port], port, count_before_reset));
       if (sync_seen_cycle.exists(ids[0]))
         report_error("cmd_done", $sformatf("SYNC %04h completed while slice %0d held its walker", ids[0], port));
       page = fresh_page();
