@@ -118,6 +118,36 @@ The insertion delays are the clock arrivals at the top's own registers, from the
 
 The top's constraints give the subsystem's pin budgets of the specification: 550 ps on the command link, 450 ps on the fill port, 400 ps on the lookup ports and 350 ps on AHB-Lite, in and out, counted from the mean clock arrival of the port registers. The top's port registers stand at most 16.2 ps from that mean at SS in run 026. Because the budgets count from that mean, the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the insertion delay above. The partitions' budgets are derived in the specification, in its section on partition port budgets.
 
+Timing model against flat timing
+--------------------------------
+
+The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS and the worst hold slack at FF of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing``, which writes them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more than 10 ps more slack than flat timing, or when a group has no figure on either side. The 10 ps covers what the model is written without and the wrapper gives back only roughly, which is the slew of the input drivers that its scalar check arcs ignore, the driver of its clock pin and the interpolation of its load tables. ``MODEL_VIEWS`` and ``MODEL_FLAT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
+
+The table gives the result for the views and sign-off outputs of run 027, the ``make signoff`` of commit 4b873e3, with flat timing run again on those outputs to write its boundary reports. Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
+
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+group            ports    setup flat  setup model  difference   hold flat  hold model  difference
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+command link     inputs   5.1         50.8         +45.7        18.3       29.3        +11.0
+command link     outputs  218.4       181.6        -36.8        89.4       120.0       +30.6
+SYNC completion  inputs   21.6        68.5         +47.0        22.2       33.2        +11.0
+SYNC completion  outputs  173.6       137.5        -36.2        84.4       111.9       +27.5
+fill             inputs   38.8        91.4         +52.6        20.9       31.6        +10.7
+fill             outputs  332.6       296.3        -36.2        77.5       106.5       +29.0
+lookup 0         inputs   56.6        105.2        +48.6        23.0       33.0        +10.0
+lookup 0         outputs  276.8       215.8        -60.9        73.7       115.5       +41.8
+lookup 1         inputs   87.5        129.1        +41.6        18.8       32.6        +13.8
+lookup 1         outputs  274.2       220.1        -54.2        75.3       113.9       +38.6
+lookup 2         inputs   83.7        132.1        +48.4        10.0       22.9        +12.9
+lookup 2         outputs  247.8       188.1        -59.7        91.0       131.9       +41.0
+lookup 3         inputs   60.5        109.6        +49.1        15.9       27.2        +11.3
+lookup 3         outputs  272.8       211.5        -61.3        85.1       127.8       +42.7
+AHB-Lite         inputs   25.8        67.3         +41.5        12.6       14.8        +2.1
+AHB-Lite         outputs  385.8       350.4        -35.4        70.5       94.0        +23.5
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+
+The check fails in 22 of the 32 comparisons. At the inputs, the model is 42 to 53 ps optimistic in setup and up to 14 ps in hold. Its setup and hold arcs are written without derates, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. At the outputs, the model is 35 to 61 ps pessimistic in setup and 24 to 43 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold. Timed once more with the derates left out on both sides, the inputs agreed within 15 ps and the difference in output hold stayed at 25 to 45 ps. Until the model carries these effects, do not count on more slack at the subsystem's pins than flat timing gives. The command link, for example, has 5.1 ps of setup slack at SS in flat timing and 50.8 ps through the model.
+
 Power and layers
 ----------------
 

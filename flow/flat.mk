@@ -23,3 +23,16 @@ $(FLAT_TARGETS): flat-timing-%:
 # Bad inputs, each of which must fail
 flat-timing-cases:
 	tests/cases/flat_timing/run.sh
+
+# The top's timing model in a wrapper against flat timing, setup at SS and hold at FF. It reads the top's
+# views (make top-views) and the boundary reports of flat timing's func runs (make flat-timing).
+MODEL_VIEWS ?= build/views/tlbi_top
+MODEL_FLAT ?= build/flat
+
+.PHONY: top-model-compare top-model-compare-cases
+top-model-compare:
+	MODEL_VIEWS=$(MODEL_VIEWS) MODEL_FLAT=$(MODEL_FLAT) scripts/top_model_compare.sh
+
+# Bad inputs, each of which must fail
+top-model-compare-cases:
+	MODEL_VIEWS=$(MODEL_VIEWS) MODEL_FLAT=$(MODEL_FLAT) tests/cases/top_model_compare/run.sh

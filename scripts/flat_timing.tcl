@@ -388,4 +388,12 @@ report_clock_latency >> $out/clocks.rpt
 report_clock_skew -setup >> $out/clocks.rpt
 report_clock_skew -hold >> $out/clocks.rpt
 
+# Write the boundary slack of each port group and the clock arrivals that the budgets count from
+source scripts/boundary_slack.tcl
+close [open $out/boundary.rpt w]
+close [open $out/boundary_paths.rpt w]
+write_boundary_slack $out/boundary.rpt $out/boundary_paths.rpt {setup hold}
+write_reference_arrivals $out/boundary.rpt
+say "boundary slack of [expr {[llength $port_groups] / 4}] port groups in $out/boundary.rpt"
+
 finish
