@@ -78,7 +78,8 @@ SIGNOFF_STEPS_DIR = build/signoff_steps
 SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-order signoff-top \
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
-  flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases
+  flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
+  top-model-compare top-model-compare-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
@@ -98,6 +99,8 @@ signoff_after_ir-split = signoff-slice signoff-root signoff-top
 signoff_after_scan-shift-cases = slice-views
 signoff_after_check-targets-cases = slice-views root-views top-views
 signoff_after_flat-timing-cases = signoff-slice signoff-root signoff-top
+signoff_after_top-model-compare = top-views flat-timing
+signoff_after_top-model-compare-cases = top-views flat-timing
 
 # Threads of each sign-off run: the partitions' runs share the machine with the top's flow
 SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12

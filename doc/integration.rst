@@ -121,7 +121,7 @@ The top's constraints give the subsystem's pin budgets of the specification: 550
 Timing model against flat timing
 --------------------------------
 
-The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS and the worst hold slack at FF of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing``, which writes them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more than 10 ps more slack than flat timing, or when a group has no figure on either side. The 10 ps covers what the model is written without and the wrapper gives back only roughly, which is the slew of the input drivers that its scalar check arcs ignore, the driver of its clock pin and the interpolation of its load tables. ``MODEL_VIEWS`` and ``MODEL_FLAT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
+The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS and the worst hold slack at FF of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing``, which writes them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS`` and ``MODEL_FLAT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
 The table gives the result for the views and sign-off outputs of run 027, the ``make signoff`` of commit 4b873e3, with flat timing run again on those outputs to write its boundary reports. Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
@@ -146,7 +146,24 @@ AHB-Lite         inputs   25.8        67.3         +41.5        12.6       14.8 
 AHB-Lite         outputs  385.8       350.4        -35.4        70.5       94.0        +23.5
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The check fails in 22 of the 32 comparisons. At the inputs, the model is 42 to 53 ps optimistic in setup and up to 14 ps in hold. Its setup and hold arcs are written without derates, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. At the outputs, the model is 35 to 61 ps pessimistic in setup and 24 to 43 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold. Timed once more with the derates left out on both sides, the inputs agreed within 15 ps and the difference in output hold stayed at 25 to 45 ps. Until the model carries these effects, do not count on more slack at the subsystem's pins than flat timing gives. The command link, for example, has 5.1 ps of setup slack at SS in flat timing and 50.8 ps through the model.
+At the inputs, the model is 42 to 53 ps optimistic in setup and up to 14 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the same build, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 35 to 61 ps pessimistic in setup and 24 to 43 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
+
+You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism in the table above, rounded up to a multiple of 5 ps with at least 1 ps to spare, so that the model less its band reads 1 to 6 ps less slack than flat timing. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold, and the TT model was not compared.
+
+===============  ====================  ===================  ====================
+group            inputs, setup at SS   inputs, hold at FF   outputs, hold at FF
+===============  ====================  ===================  ====================
+command link     50 ps                 15 ps                35 ps
+SYNC completion  50 ps                 15 ps                30 ps
+fill             55 ps                 15 ps                30 ps
+lookup 0         50 ps                 15 ps                45 ps
+lookup 1         45 ps                 15 ps                40 ps
+lookup 2         50 ps                 15 ps                45 ps
+lookup 3         55 ps                 15 ps                45 ps
+AHB-Lite         45 ps                 5 ps                 25 ps
+===============  ====================  ===================  ====================
+
+On the views of run 027 the check passes with these bands, and without them it fails in 22 of the 32 comparisons. The command link, for example, has 5.1 ps of setup slack at SS in flat timing, 50.8 ps through the model and 0.8 ps through the model less its 50 ps band.
 
 Power and layers
 ----------------

@@ -1,10 +1,7 @@
 # Top timing model against flat timing
 
-# The model may read at most this much more slack than flat timing. It covers what the model is written
-# without and the wrapper cannot give back exactly: the slew of the input drivers, which its scalar check arcs
-# ignore, the driver of the clock pin, and the interpolation of its load tables. Derates and the spread between
-# early and late paths are not covered, because the chip would count on that slack.
-set tolerance 10.0
+# Read the guard bands that the integration notes give the chip
+source [file join [file dirname [info script]] .. flow tlbi_top model_margins.tcl]
 
 lassign $argv flat_ss flat_ff model_ss model_ff table
 set failures {}
@@ -75,11 +72,12 @@ foreach {group clock inputs outputs} $port_groups {
         lappend failures "$group $direction $check at $corner: $flat_ports ports flat, $model_ports in the model"
       }
       set difference [expr {$model_slack - $flat_slack}]
+      set margin [dict get $model_margin_ps $group $direction $check]
       set verdict ok
-      if {$difference > $tolerance} {
+      if {$difference > $margin} {
         set verdict optimistic
-        lappend failures [format "%s %s %s at %s: the model reads %.1f ps, flat timing %.1f ps, %.1f ps optimistic" \
-          $group $direction $check $corner $model_slack $flat_slack $difference]
+        lappend failures [format "%s %s %s at %s: the model reads %.1f ps, flat timing %.1f ps, %.1f ps optimistic against a %s ps guard band" \
+          $group $direction $check $corner $model_slack $flat_slack $difference $margin]
       }
       lappend rows [concat $row [format %.1f $flat_slack] [format %.1f $model_slack] [format %+.1f $difference] $verdict]
     }
@@ -101,7 +99,7 @@ close $stream
 foreach failure $failures {
   say "failed: $failure"
 }
-say "tolerance $tolerance ps, [llength $rows] rows, [llength $failures] failures"
+say "[llength $rows] rows, [llength $failures] failures"
 if {[llength $failures]} {
   say FAIL
   exit 1

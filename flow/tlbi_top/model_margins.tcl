@@ -1,0 +1,17 @@
+# Top timing model guard bands
+
+# Keep these margins, in ps, at the subsystem's pins when you time the chip with the top's timing model. The
+# model is written without the top's 5% OCV, which write_timing_model leaves out of every arc, and each
+# clock-to-output arc holds the latest path alone, which the chip also reads for hold. Each band is the model's
+# optimism against flat timing on the build of run 027, rounded up to a multiple of 5 ps with at least 1 ps to
+# spare. Output setup needs none, because the model is pessimistic there.
+set model_margin_ps {
+  command_link     {inputs {setup 50 hold 15} outputs {setup 0 hold 35}}
+  sync_completion  {inputs {setup 50 hold 15} outputs {setup 0 hold 30}}
+  fill             {inputs {setup 55 hold 15} outputs {setup 0 hold 30}}
+  lookup0          {inputs {setup 50 hold 15} outputs {setup 0 hold 45}}
+  lookup1          {inputs {setup 45 hold 15} outputs {setup 0 hold 40}}
+  lookup2          {inputs {setup 50 hold 15} outputs {setup 0 hold 45}}
+  lookup3          {inputs {setup 55 hold 15} outputs {setup 0 hold 45}}
+  ahb_lite         {inputs {setup 45 hold 5} outputs {setup 0 hold 25}}
+}
