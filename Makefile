@@ -8,7 +8,7 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/thermal_droop_sensor.sv,$(sor
 SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
-.PHONY: all lint test four-state model ci
+.PHONY: all lint test test-sync-late test-sync-late-cases four-state model ci
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -19,6 +19,14 @@ lint:
 # Testbench runs
 test:
 	tb/run_bench.sh
+
+# Crossing runs with synchronizers that resolve a cycle late at random
+test-sync-late:
+	tests/sync_late/run.sh
+
+# The same runs on RTL copies without the crossings' extra stages, which must fail
+test-sync-late-cases:
+	tests/cases/sync_late/run.sh
 
 # Four-state simulation after reset
 four-state:

@@ -36,7 +36,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - A toggle crossing with one side reset alone sees a false transfer or loses one, so the two copies of a register disagree.
      - serious
      - Each side's reset crosses as a synchronized level. The receiver takes nothing while the sender is in reset, and after a receiver's reset the sender transfers every register again.
-     - bench run ``test=reset_hclk`` (case R5), and ``test=reset_clk`` for the codes sent again after ``rst_n``
+     - bench run ``test=reset_hclk`` (case R5), and ``test=reset_clk`` for the codes sent again after ``rst_n``. ``make test-sync-late`` repeats both, and a sender reset and a short ``rst_n`` in run ``test=crossings``, with synchronizers that resolve late at random
    * - R6
      - If lookups always win the arrays, a fill never gets a cycle at full load and the shared ``fill_ready`` stops fills to every slice.
      - serious

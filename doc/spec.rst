@@ -239,6 +239,35 @@ The workload run drives all four lookup ports at full load with fills and comman
      - cycles that a full walk adds to a SYNC's completion, worst slice
      - at most 520
 
+Late synchronizer runs
+----------------------
+
+Two stages in the crossings matter only when a synchronizer resolves a change one cycle late: the stage behind each receiver's toggle in ``tlbi_crossing_receive`` and the stage behind the status acknowledgement in ``tlbi_ahb_status``. With the plain synchronizer every change reaches the receiver a fixed number of cycles later, so the ordinary runs pass with or without them. ``make test-sync-late`` builds the testbench as ``make test`` does, but with ``tb/models/tlbi_sync_late.sv`` in place of ``rtl/tlbi_sync.sv``. The model has the same name and ports. It passes each change of its input after the usual two stages or, at random, one cycle later, as a synchronizer does when its first stage goes metastable. A change that follows a late one at the next edge is also late, so the model never drops a change. The draws come from ``$urandom``, seeded by ``+late_seed`` (1 by default), and ``+late_percent`` sets the chance that a change is late (50 by default). The RTL itself is not changed.
+
+The target runs ``test=reset_clk``, ``test=reset_hclk``, ``test=registers`` and ``test=crossings`` with the late seeds 1 to 6, and ``test=crossings`` again with ``+hclk_period_ns=1.5``. It fails when any run fails or when the model counted no change. The ``crossings`` run is written for this target and is not among the standard runs, because with the plain synchronizer its checks cannot fail. It has two cases:
+
+* Sixteen ``SENSOR_CFG`` writes, each followed by ``hresetn`` on the ``hclk`` edge at which the new word is sent. The sender's toggle returns to zero on that edge, which the receiver must treat as part of the reset, so the sensor must never see the written value.
+* Four hundred single-cycle ``rst_n`` pulses at random spacing, with ``SENSOR`` read throughout. A status copy taken in the cycle after the reset's first edge holds the stale codes of the ``clk`` side, and the ``hclk`` side must drop it, so ``SENSOR`` must keep the last codes.
+
+The second case can only fail when the reset indication and the acknowledgement of that copy, which leave ``clk`` one cycle apart, reach the same ``hclk`` edge. At the testbench's ``hclk`` period of 1.004 ns this takes a phase within 4 ps, so the run is repeated with ``hclk`` at 1.5 ns, where a third of all phases do it. The slower clock stands in for the skew of up to 1.0 ns between two crossing paths that the ``set_max_delay`` bounds allow and zero-delay simulation leaves out.
+
+``make test-sync-late-cases`` applies each patch in ``tests/cases/sync_late`` to a copy of the RTL in the build folder and runs the same target, which must fail with the case's own error. With the plain synchronizer both patched copies pass ``test=crossings`` at either ``hclk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change to the copy
+     - result with the late model
+   * - ``receive_toggle_stage``
+     - ``tlbi_crossing_receive`` uses the synchronized toggle directly
+     - all 12 ``crossings`` runs fail, and 50 of 192 writes reach the sensor
+   * - ``status_ack_stage``
+     - ``tlbi_ahb_status`` uses the synchronized acknowledgement directly
+     - all 6 ``crossings`` runs at 1.5 ns fail, with 17 of 2,400 pulses reading 0x80000000. None of the 6 at 1.004 ns fails
+
+The model is still zero-delay logic with a random extra cycle, not metastability. It never produces an unknown or intermediate value, the held data words are always sampled clean with no skew between their bits, and every change is late with the same chance whatever its phase to the sampling edge. It never delays a change by more than one cycle, and it passes on a pulse that covers a single sampling edge, which a real synchronizer can miss. Each run takes 0.1 to 2.3 s, and the whole target about 1.5 minutes on two threads, most of it the Verilator build. The cases take about 3 minutes, because each builds its own copy.
+
 Partition port budgets
 ----------------------
 

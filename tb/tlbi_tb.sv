@@ -23,9 +23,12 @@ module tlbi_tb;
 
   // Keep hclk and ref_clk a little off their nominal periods, so that their
   // phase against clk drifts through every alignment
+  real hclk_period_ns = 1.004;
+
   initial begin
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
     #0.31;
-    forever #0.502 hclk = ~hclk;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   initial begin
@@ -2874,6 +2877,84 @@ module tlbi_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Crossings around short resets, for synchronizers that resolve late
+
+  logic [7:0] forbidden_cfg = 8'h00;
+  bit         watch_cfg = 1'b0;
+  bit         forbidden_cfg_seen = 1'b0;
+
+  // Watch for a configuration that must not reach the sensor
+  always @(posedge ref_clk)
+    if (watch_cfg && cfg_seen === forbidden_cfg)
+      forbidden_cfg_seen = 1'b1;
+
+  task automatic test_crossings();
+    logic [7:0]  written;
+    logic [31:0] value;
+    logic [31:0] codes;
+    longint      start;
+    bit          seen;
+    bit          bad_code;
+    int          missed = 0;
+
+    // Drop hresetn right after the write's data phase, so that the sender
+    // sends the new word on the reset's first edge, where its toggle also
+    // returns to zero. The default sent after the previous reset left the
+    // toggle at one, so the toggle changes on that edge.
+    start_case("a SENSOR_CFG write sent on the first edge of hresetn never reaches the sensor");
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      written = 8'h21 + 8'(2 * attempt);
+      wait_cycles(400);
+      forbidden_cfg = written;
+      forbidden_cfg_seen = 1'b0;
+      watch_cfg = 1'b1;
+      ahb_write(REG_SENSOR_CFG, 32'(written));
+      hresetn <= #(drive_ns) 1'b0;
+      @(posedge hclk);
+      hresetn <= #(drive_ns) 1'b1;
+      wait_cycles(400);
+      watch_cfg = 1'b0;
+      if (forbidden_cfg_seen) begin
+        missed++;
+        report_error("sensor", $sformatf("the sensor saw SENSOR_CFG %02h, written just before hresetn, in attempt %0d",
+                                         written, attempt));
+      end
+      if (cfg_seen !== SENSOR_CFG_RESET[7:0])
+        report_error("sensor", $sformatf("the sensor sees SENSOR_CFG %02h after hresetn in attempt %0d, not the default",
+                                         cfg_seen, attempt));
+    end
+    note($sformatf("%0d of 16 writes just before hresetn reached the sensor", missed));
+    check_register("SENSOR_CFG", REG_SENSOR_CFG, SENSOR_CFG_RESET);
+
+    // A copy of the status taken in the cycle after the reset's first edge
+    // carries the clk side's stale codes, and hclk must drop it.
+    start_case("single-cycle rst_n pulses while SENSOR is read: SENSOR keeps its codes");
+    set_sensor_codes(12'h2C9, 10'h137);
+    codes = sensor_value(12'h2C9, 10'h137);
+    wait_sensor_register(codes, 4000, seen);
+    if (!seen)
+      report_error("ahb", $sformatf("SENSOR never read %08h", codes));
+    missed = 0;
+    for (int pulse = 0; pulse < 400; pulse++) begin
+      wait_cycles(rng.between(1, 40));
+      #(clk_period_ns * 0.37);
+      clk_reset_pulse();
+      bad_code = 1'b0;
+      start = cycle;
+      while (cycle - start < 140) begin
+        ahb_read(REG_SENSOR, value);
+        if (value !== codes && !bad_code) begin
+          bad_code = 1'b1;
+          missed++;
+          report_error("ahb", $sformatf("SENSOR reads %08h after rst_n pulse %0d, expected %08h", value, pulse,
+                                        codes));
+        end
+      end
+    end
+    note($sformatf("%0d of 400 rst_n pulses changed SENSOR", missed));
+  endtask
+
+  // ------------------------------------------------------------------
   // Registers and the sensor readout
 
   task automatic test_registers();
@@ -3299,7 +3380,7 @@ module tlbi_tb;
     $display("RUN %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
     case (test_name)
       "workload", "commands", "backpressure", "collisions", "generation", "reset_clk", "reset_hclk",
-      "registers", "random", "sets": started = 1'b1;
+      "registers", "random", "sets", "crossings": started = 1'b1;
       default: begin
         report_error("bench", {"no run named ", test_name});
         finish_run();
@@ -3359,6 +3440,14 @@ module tlbi_tb;
     wait (started);
     if (test_name == "reset_hclk") begin
       test_reset_hclk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "crossings") begin
+      test_crossings();
       finish_run();
     end
   end
