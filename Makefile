@@ -43,7 +43,8 @@ include flow/checks.mk
 include flow/flat.mk
 
 # Continuous integration: each level's function checks, the slice through global placement with
-# its flow checks, early sign-off of every level, and the floorplan check on the legalized slice. The flow's own make runs one job at a
+# its flow checks, early sign-off of every level, the floorplan check on the legalized slice, the four-state
+# check and the late-synchronizer runs. The flow's own make runs one job at a
 # time, because its stages are not safe side by side.
 CI_OUT = build/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
@@ -51,7 +52,7 @@ SLICE_GP = build/flow/slice/results/asap7/tlbi_slice/base/3_3_place_gp.odb
 ROOT_SYNTH = build/flow/root/results/asap7/tlbi_root/base/1_2_yosys.v
 
 .PHONY: ci ci-function-slice ci-function-root ci-function-top ci-slice-flow ci-root-early ci-top-early
-ci: ci-slice-flow ci-root-early ci-function-slice ci-function-root ci-function-top ci-top-early four-state
+ci: ci-slice-flow ci-root-early ci-function-slice ci-function-root ci-function-top ci-top-early four-state test-sync-late
 	@echo "ci: PASS"
 
 ci-function-slice:
@@ -87,7 +88,7 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
-  top-model-compare top-model-compare-cases
+  top-model-compare top-model-compare-cases test-sync-late-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
