@@ -47,13 +47,13 @@ The first such run (run 026, commit 22df1aa) gave the same figures but failed on
 
 ## Known weaknesses
 
-- The root keeps two surviving mutants after the bench's tag-mask, command-count and discard-hold cases of commit ae08cf3. `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slice's walker never reads, and the sender's `tree_valid` stuck at 1 is masked at the top, where each station only takes a message whose `tree_slice` bit is set, and that bit is cleared whenever `tree_valid` is. Both rest on reading the RTL, not on a proof. The queue-reservation mutant is caught only because the simulator's power-up state leaves the counter too high, so a different power-up state could let it survive.
+- The root keeps two surviving mutants after the bench's tag-mask, command-count and discard-hold cases of commit ae08cf3. `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slice's walker never reads, and the sender's `tree_valid` stuck at 1 is masked at the top, where each station only takes a message whose `tree_slice` bit is set, and that bit is cleared whenever `tree_valid` is. Both rest on reading the RTL, not on a proof.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
-- Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. Zero-delay simulation cannot show that case, so they rest on reasoning.
+- Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
 - The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
 - The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
 - DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
-- The top's timing models are written with the hand-off views from commit 23a70aa on. A few of their arcs were read, but no timing through them has been compared with flat timing.
+- The top's timing model is optimistic against flat timing, by up to 53 ps in input setup at SS, 14 ps in input hold and 43 ps in output hold at FF, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group, which `make top-model-compare` checks against flat timing. The TT model was not compared.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 
 ## Tools
@@ -78,11 +78,13 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make flat-timing` | flat timing of the whole subsystem in sta, from every level's sign-off netlist and parasitics |
 | `make ir-split` | the static IR of the top and each partition against their shares of 2% |
 | `make check-targets-cases`, `make scan-shift-cases`, `make flat-timing-cases` | the bad inputs on which each of those checks must fail |
+| `make test-sync-late` | the crossing runs with synchronizers that resolve a cycle late at random; `make test-sync-late-cases` runs them on RTL copies without the crossings' extra stages, which must fail |
+| `make top-model-compare` | the top's timing model in a wrapper against flat timing, by port group, with the guard bands of `doc/integration.rst`; `make top-model-compare-cases` gives it bad inputs |
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (12 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, and the four-state check. It passed in a fresh clone of commit 3775e4f, with the root's new bench cases.
+The test command is `.ci/run`, which runs `make -j4 ci` (12 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 583051a in 13 minutes.
 
 ## Documents
 
