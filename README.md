@@ -84,7 +84,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (12 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 583051a in 13 minutes.
+The test command is `.ci/run`, which runs `make -j4 ci` (13 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 583051a.
 
 ## Documents
 
