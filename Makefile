@@ -8,7 +8,7 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/thermal_droop_sensor.sv,$(sor
 SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
-.PHONY: all lint test test-sync-late test-sync-late-cases four-state model ci
+.PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -27,6 +27,10 @@ test-sync-late:
 # The same runs on RTL copies without the crossings' extra stages, which must fail
 test-sync-late-cases:
 	tests/cases/sync_late/run.sh
+
+# The root testbench on RTL copies with planted faults, which must fail
+test-root-bench-cases:
+	tests/cases/root_bench/run.sh
 
 # Four-state simulation after reset
 four-state:

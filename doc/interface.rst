@@ -456,3 +456,5 @@ Tree messages
      - tag mask, a one for each compared bit
 
 A walk message removes, in sets first to last, every valid entry with ``(tag ^ message tag) & mask`` zero, the message's VMID, and, when bit 2 is set, either the message's ASID on a non-global entry or, when bit 3 is also set, the global bit. By VMID is a walk of all sets with a zero mask, by ASID the same with bit 2, and by VA range bit 2 and bit 3 as the command's bit 6. Each slice holds 8 messages, the root starts with 8 credits for each slice, and a credit returns when the slice's walker takes a message.
+
+Every field that a message's kind does not use is zero: the ASID when bit 2 is clear, the tag unless the message is a range, and every field but bit 0 of a SYNC or bit 1 of an invalidate-all. While ``tree_valid`` is low, ``tree_slice`` is zero.

@@ -239,6 +239,41 @@ The workload run drives all four lookup ports at full load with fills and comman
      - cycles that a full walk adds to a SYNC's completion, worst slice
      - at most 520
 
+Root testbench
+--------------
+
+A second testbench, ``tb/tlbi_root_tb.sv``, tests ``tlbi_root`` alone at its ports and is written from the interface page. It plays the four slices. Each takes messages at a random rate, returns a credit for every message it takes, and acknowledges a SYNC after a random delay, taking no further message until then. In every cycle the testbench checks that:
+
+* ``tree_slice`` is one-hot while ``tree_valid`` is high and zero while it is low,
+* no slice receives a message beyond the 8 credits it has been given,
+* every slice receives the message of every command, in command order, with each field as the command and tree message tables give it and every unused field zero,
+* each range message removes the first, the last and a middle page of its range,
+* SYNCs complete in command order, only after all four slices have acknowledged them, and never in two consecutive cycles,
+* ``cmd_done_valid`` and ``cmd_done_id`` hold until their transfer,
+* the two status counts step by at most one and never run ahead of the link or of the acknowledgements, ``status_buffer_level`` never exceeds 128 or the number of commands that no slice has received yet, and ``cmd_ready`` is high once the level has stood below 120 for three cycles.
+
+The tag bits that a range's mask ignores are not compared, because the interface leaves them free. After each case the testbench lets every command through and then compares the status outputs with its own counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``test=commands``
+     - every opcode with random unused and reserved fields, 396 ranges over each granule, eleven page counts and nine base pages, then 300 random commands with gaps on the link and slow slices
+   * - ``test=full``
+     - the buffer fills while every slice holds its credits, and must then read 128 with ``cmd_ready`` low and all 8 credits of each slice spent. Then one slice is released, then all, and one slow slice runs against three fast ones
+   * - ``test=syncs``
+     - completions held while 40 SYNCs and 40 invalidations arrive, one slice that acknowledges up to 300 cycles late, 64 SYNCs back to back, and random delays on every slice
+   * - ``test=reset``
+     - ten ``rst_n`` pulses of 1 to 6 cycles in random traffic. ``cmd_ready``, ``cmd_done_valid``, ``tree_valid`` and ``tree_slice`` must be low and every status output zero after the first reset edge. A command waits on the link through each reset, so it is taken in the first cycle of ``cmd_ready``, which must rise within 8 cycles
+   * - ``test=random``, seeds 1 to 3
+     - 48 phases of random commands, link gaps, stalled slices and held completions
+
+It is an extra bench in ``signoff/tlbi_root.toml``. The sign-off command's coverage and mutant checks run it beside the subsystem testbench, and its runs count towards both, while the bench check runs the subsystem testbench alone. Each run takes well under a second after a Verilator build of about 30 s.
+
+Two of the root's mutants change nothing at the subsystem's ports and are caught only by this testbench. One sets ``tree_valid`` in every cycle, which the tree check catches, and the other sends the VMID and a last set of 255 in SYNC and invalidate-all messages, which the unused-field check catches. ``make test-root-bench-cases`` applies each patch in ``tests/cases/root_bench`` to a copy of the RTL and runs the testbench there, after a clean copy has passed every run. Each case must fail with its own error. The one case, ``sync_three_acks``, completes a SYNC without the acknowledgement of slice 3, and all seven runs fail on it.
+
 Late synchronizer runs
 ----------------------
 

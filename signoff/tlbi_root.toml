@@ -46,3 +46,18 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The root alone at its own ports, with the bench playing the four slices
+[[extra_bench]]
+top = "tlbi_root_tb"
+files = ["tb/tlbi_root_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=commands",
+  "+test=full",
+  "+test=syncs",
+  "+test=reset",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+]
