@@ -92,7 +92,7 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
-  top-model-compare top-model-compare-cases test-sync-late-cases
+  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
