@@ -163,7 +163,7 @@ lookup 3         55 ps                 15 ps                45 ps
 AHB-Lite         45 ps                 5 ps                 25 ps
 ===============  ====================  ===================  ====================
 
-On the views of run 027 the check passes with these bands, and without them it fails in 22 of the 32 comparisons. The command link, for example, has 5.1 ps of setup slack at SS in flat timing, 50.8 ps through the model and 0.8 ps through the model less its 50 ps band.
+On the views of run 027 the check passes with these bands, and without them it fails in 22 of the 32 comparisons. On the build of run 028 it gave the same table. The command link, for example, has 5.1 ps of setup slack at SS in flat timing, 50.8 ps through the model and 0.8 ps through the model less its 50 ps band.
 
 Power and layers
 ----------------

@@ -44,3 +44,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,slice,4b873e3,signoff,10.0,0.0,4.8,0,0,,25792,make signoff from a fresh clone; SIGNOFF PASS
 027,root,4b873e3,signoff,144.2,0.0,4.4,0,0,3607.3,16787,make signoff from a fresh clone; SIGNOFF PASS; mutants 29 of 30 and 19 of 20
 027,top,4b873e3,signoff,5.6,0.0,10.1,0,0,2191.3,16044,make signoff from a fresh clone; SIGNOFF PASS; all 19 steps pass
+028,slice,509f99a,signoff,10.0,0.0,4.8,0,0,,25792,make signoff --release from a fresh clone; SIGNOFF PASS with lock and record
+028,root,509f99a,signoff,144.2,0.0,4.4,0,0,3607.3,16787,make signoff --release from a fresh clone; SIGNOFF PASS with lock and record
+028,top,509f99a,signoff,5.6,0.0,10.1,0,0,2191.3,16044,make signoff --release from a fresh clone; SIGNOFF PASS; all 19 steps pass; later steps run by hand on f54be42

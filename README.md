@@ -4,33 +4,33 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-The design is **signed off**: `make signoff`, run once from a fresh clone of commit 4b873e3 with an empty build folder (run 027), gave SIGNOFF PASS at every level, with the top routed to GDS around both partitions and the sensor, and every project check passed, flat timing, the IR split, the scan shift simulations, the target checks and their bad-input cases included. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. `signoff/pending` is empty.
+The design is **signed off**: `make signoff SIGNOFF_FLAGS=--release`, run from a fresh clone of commit 509f99a with an empty build folder (run 028), gave SIGNOFF PASS at every level under the release bars, with the lock compared and the figures repeating those of runs 026 and 027. The top is routed to GDS around both partitions and the sensor, and every project check passed, flat timing, the IR split, the scan shift simulations, the target checks and their bad-input cases included. The steps that later commits added to `make signoff` (the top model check and the bad RTL copies of the late-synchronizer runs and of the root's bench) were run by hand on that build at commit f54be42 and passed. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. `signoff/pending` is empty.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +5.6 ps | run 026 (sign-off) |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.1 ps at FF | run 026 (sign-off) |
-| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +5.1 ps at SS, hold +5.4 ps at FF in `func`; `shift` passes (hold +5.4 ps at FF) | `make flat-timing`, run 026 |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +5.6 ps | run 028 (sign-off) |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.1 ps at FF | run 028 (sign-off) |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +5.1 ps at SS, hold +5.4 ps at FF in `func`; `shift` passes (hold +5.4 ps at FF) | `make flat-timing`, run 028 |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
 | cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,792 routed | runs 003, 026 |
 | cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 026 |
-| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, 16,044 routed | run 026 |
+| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, 16,044 routed | run 028 |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
 | outline | near square, 1:1 to 1.25:1 | 350.4 x 333.4 um, 1.05:1 | run 009 |
-| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`, run 026 |
-| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 026 |
-| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 026 |
-| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, run 026 |
-| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | run 026 (sign-off) |
-| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 026 (sign-off) |
-| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split`, run 026 |
-| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | run 026 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19, top 29 and 20 | run 027 (sign-off) |
+| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`, run 028 |
+| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 028 |
+| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 028 |
+| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, run 028 |
+| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | run 028 (sign-off) |
+| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 028 (sign-off) |
+| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split`, run 028 |
+| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | run 028 (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19 with the subsystem testbench and 30 and 20 with its own bench, top 29 and 20 | run 028 (sign-off), CI |
 | coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
@@ -39,11 +39,11 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | last full sign-off run | open |
 |---|---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 027, commit 4b873e3, `make signoff` from a fresh clone) | none |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 027, commit 4b873e3) | none |
-| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 027, commit 4b873e3) | none |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 028, commit 509f99a, `make signoff` with `--release` from a fresh clone) | none |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 028, commit 509f99a) | none |
+| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 028, commit 509f99a) | none |
 
-The first such run (run 026, commit 22df1aa) gave the same figures but failed one step, because the target check's utilization cases read their floorplan from the slice's ECO folder, which has none. The cases were fixed in commit ff2c5d0, and run 027 passed every step. In run 027 the command found no lock to compare, because the clone stood outside the project's usual folder, so its `lock` check is not applicable there; it passed in run 026 with the same limit files.
+The first such run (run 026, commit 22df1aa) gave the same figures but failed one step, because the target check's utilization cases read their floorplan from the slice's ECO folder, which has none. The cases were fixed in commit ff2c5d0, and run 027 passed every step, though in a clone outside the project's usual folder, where the command found no lock to compare. Run 028 repeated it with the release bars, the lock and the record check at every level.
 
 ## Known weaknesses
 
