@@ -98,3 +98,14 @@ min = 50
 [[goal]]
 figure = "bench_full_scan_cycles"
 max = 520
+
+# Outline: four slices and the root at 54% utilization, two 6 um channels, the sensor's spine,
+# and the bands for the top's pins and stations give 350.4 x 333.4 um, rounded up here
+[[goal]]
+figure = "die_area_um2"
+max = 117000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.25
