@@ -40,18 +40,17 @@ module tlbi_station_skid #(
     end
   end
 
-  // Output word, from the skid entry first
+  // Load the output word whenever it is free, and the skid word whenever it
+  // is empty. Only the valid flops decide what is passed on, so in_valid
+  // stays off the data enables.
   always_ff @(posedge clk) begin
-    if (out_free & skid_valid) begin
-      out_data <= skid_data;
-    end else if (out_free & in_take) begin
-      out_data <= in_data;
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
-  // Skid word
   always_ff @(posedge clk) begin
-    if (~out_free & in_take) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
