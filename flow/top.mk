@@ -193,3 +193,9 @@ pin-order:
 	$(call pin_order,tlbi_slice,$(call final_results,tlbi_slice,slice)/6_final.odb)
 	$(call pin_order,tlbi_root,$(call final_results,tlbi_root,root)/6_final.odb)
 	$(call pin_order,tlbi_top,$(top_results)/6_final.odb)
+
+# The top's area by floorplan region, from its final database
+AREA_ODB ?= $(top_results)/6_final.odb
+.PHONY: top-area
+top-area:
+	AREA_ODB=$(AREA_ODB) openroad -no_splash -threads 1 -exit scripts/top_area_breakdown.tcl
