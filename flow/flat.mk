@@ -24,15 +24,25 @@ $(FLAT_TARGETS): flat-timing-%:
 flat-timing-cases:
 	tests/cases/flat_timing/run.sh
 
-# The top's timing model in a wrapper against flat timing, setup at SS and hold at FF. It reads the top's
-# views (make top-views) and the boundary reports of flat timing's func runs (make flat-timing).
+# Flat timing of the functional mode at TT, in a folder of its own. Sign-off is at SS and FF alone, and
+# only the comparison of the top's TT model reads this run.
+FLAT_TT ?= build/flat_tt
+
+.PHONY: flat-timing-tt
+flat-timing-tt:
+	FLAT_OUT=$(FLAT_TT)/func_tt scripts/flat_timing.sh func tt
+
+# The top's timing model in a wrapper against flat timing, setup at SS, hold at FF and both at TT. It reads the
+# top's views (make top-views) and the boundary reports of flat timing's func runs (make flat-timing flat-timing-tt).
 MODEL_VIEWS ?= build/views/tlbi_top
 MODEL_FLAT ?= build/flat
+MODEL_FLAT_TT ?= $(FLAT_TT)
+model_inputs = MODEL_VIEWS=$(MODEL_VIEWS) MODEL_FLAT=$(MODEL_FLAT) MODEL_FLAT_TT=$(MODEL_FLAT_TT)
 
 .PHONY: top-model-compare top-model-compare-cases
 top-model-compare:
-	MODEL_VIEWS=$(MODEL_VIEWS) MODEL_FLAT=$(MODEL_FLAT) scripts/top_model_compare.sh
+	$(model_inputs) scripts/top_model_compare.sh
 
 # Bad inputs, each of which must fail
 top-model-compare-cases:
-	MODEL_VIEWS=$(MODEL_VIEWS) MODEL_FLAT=$(MODEL_FLAT) tests/cases/top_model_compare/run.sh
+	$(model_inputs) tests/cases/top_model_compare/run.sh

@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 if [ $# -ne 2 ]; then
-  echo "usage: scripts/flat_timing.sh MODE CORNER   (func or shift, ss or ff)"
+  echo "usage: scripts/flat_timing.sh MODE CORNER   (func or shift, ss, tt or ff)"
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)

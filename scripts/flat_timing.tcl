@@ -62,13 +62,14 @@ set root_dir [parameter FLAT_ROOT build/signoff/tlbi_root]
 set top_dir [parameter FLAT_TOP build/signoff/tlbi_top]
 set sdc_files [parameter FLAT_SDC "constraints/tlbi_top_$mode.sdc constraints/tlbi_top_crossings.sdc"]
 
-# List the corner's Liberty: the flow's WC_NLDM_LIB_FILES or BC_NLDM_LIB_FILES for LVT, RVT and SLVT, read first
-# because the constraints are in their units (ps, fF), then the memories and the sensor
+# List the corner's Liberty: the flow's WC_NLDM_LIB_FILES, TC_NLDM_LIB_FILES or BC_NLDM_LIB_FILES for LVT, RVT
+# and SLVT, read first because the constraints are in their units (ps, fF), then the memories and the sensor
 switch $corner {
   ss { set kit_corner SS }
+  tt { set kit_corner TT }
   ff { set kit_corner FF }
   default {
-    lappend failures "corner '$corner' is not ss or ff"
+    lappend failures "corner '$corner' is not ss, tt or ff"
     finish
   }
 }

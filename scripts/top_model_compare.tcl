@@ -3,7 +3,7 @@
 # Read the guard bands that the integration notes give the chip
 source [file join [file dirname [info script]] .. flow tlbi_top model_margins.tcl]
 
-lassign $argv flat_ss flat_ff model_ss model_ff table
+lassign $argv flat_ss flat_tt flat_ff model_ss model_tt model_ff table
 set failures {}
 
 proc say {text} {
@@ -40,17 +40,18 @@ proc read_report {file} {
   return $figures
 }
 
-set flat [dict create ss [read_report $flat_ss] ff [read_report $flat_ff]]
-set model [dict create ss [read_report $model_ss] ff [read_report $model_ff]]
+set flat [dict create ss [read_report $flat_ss] tt [read_report $flat_tt] ff [read_report $flat_ff]]
+set model [dict create ss [read_report $model_ss] tt [read_report $model_tt] ff [read_report $model_ff]]
+set margins [dict create ss $model_margin_ps ff $model_margin_ps tt $typical_margin_ps]
 
 # Take the groups from the script that wrote the reports
 source [file join [file dirname [info script]] boundary_slack.tcl]
 
-# Compare setup at SS and hold at FF, group by group
+# Compare setup at SS, hold at FF and both at TT, group by group
 set rows {}
 foreach {group clock inputs outputs} $port_groups {
   foreach direction {inputs outputs} {
-    foreach {check corner} {setup ss hold ff} {
+    foreach {check corner} {setup ss hold ff setup tt hold tt} {
       set key [list $group $direction $check]
       set row [list $group $direction $check $corner]
       set missing {}
@@ -72,7 +73,7 @@ foreach {group clock inputs outputs} $port_groups {
         lappend failures "$group $direction $check at $corner: $flat_ports ports flat, $model_ports in the model"
       }
       set difference [expr {$model_slack - $flat_slack}]
-      set margin [dict get $model_margin_ps $group $direction $check]
+      set margin [dict get $margins $corner $group $direction $check]
       set verdict ok
       if {$difference > $margin} {
         set verdict optimistic

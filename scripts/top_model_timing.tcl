@@ -21,8 +21,9 @@ proc fail {text} {
 # Check the inputs
 switch $corner {
   ss { set kit_corner SS }
+  tt { set kit_corner TT }
   ff { set kit_corner FF }
-  default { fail "corner '$corner' is not ss or ff" }
+  default { fail "corner '$corner' is not ss, tt or ff" }
 }
 set buffers $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
 foreach file [list $buffers $library_file $flat_report $sdc_file] {

@@ -15,3 +15,16 @@ set model_margin_ps {
   lookup3          {inputs {setup 55 hold 15} outputs {setup 0 hold 45}}
   ahb_lite         {inputs {setup 45 hold 5} outputs {setup 0 hold 25}}
 }
+
+# The TT model is held to flat timing at TT too, although sign-off reads SS and FF alone. Its bands follow the
+# same rule on the build of run 028, where setup and hold are both taken at TT. Hold needs more here than at FF.
+set typical_margin_ps {
+  command_link     {inputs {setup 40 hold 20} outputs {setup 0 hold 45}}
+  sync_completion  {inputs {setup 40 hold 15} outputs {setup 0 hold 40}}
+  fill             {inputs {setup 45 hold 15} outputs {setup 0 hold 45}}
+  lookup0          {inputs {setup 45 hold 20} outputs {setup 0 hold 55}}
+  lookup1          {inputs {setup 40 hold 20} outputs {setup 0 hold 50}}
+  lookup2          {inputs {setup 45 hold 25} outputs {setup 0 hold 55}}
+  lookup3          {inputs {setup 45 hold 25} outputs {setup 0 hold 55}}
+  ahb_lite         {inputs {setup 35 hold 5} outputs {setup 0 hold 35}}
+}

@@ -9,6 +9,7 @@ cases=tests/cases/top_model_compare
 build=${MODEL_CASES_OUT:-build/model_compare_cases}
 views=${MODEL_VIEWS:-build/views/tlbi_top}
 flat=${MODEL_FLAT:-build/flat}
+flat_tt=${MODEL_FLAT_TT:-build/flat_tt}
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -17,7 +18,8 @@ say() {
 }
 
 # Check the good inputs before any case is made from them
-for file in "$views/tlbi_top_ss.lib" "$views/tlbi_top_ff.lib" "$flat/func_ss/boundary.rpt" "$flat/func_ff/boundary.rpt"; do
+for file in "$views/tlbi_top_ss.lib" "$views/tlbi_top_tt.lib" "$views/tlbi_top_ff.lib" "$flat/func_ss/boundary.rpt" \
+  "$flat_tt/func_tt/boundary.rpt" "$flat/func_ff/boundary.rpt"; do
   if [ ! -f "$file" ]; then
     say "the good input $file is missing, so no case can be made"
     say FAIL
@@ -28,10 +30,11 @@ done
 # Copy the good inputs into a case's folder
 copy_inputs() {
   local folder=$1
-  mkdir -p "$folder/views" "$folder/flat/func_ss" "$folder/flat/func_ff"
-  cp "$views/tlbi_top_ss.lib" "$views/tlbi_top_ff.lib" "$folder/views/"
+  mkdir -p "$folder/views" "$folder/flat/func_ss" "$folder/flat/func_ff" "$folder/flat_tt/func_tt"
+  cp "$views/tlbi_top_ss.lib" "$views/tlbi_top_tt.lib" "$views/tlbi_top_ff.lib" "$folder/views/"
   cp "$flat/func_ss/boundary.rpt" "$folder/flat/func_ss/"
   cp "$flat/func_ff/boundary.rpt" "$folder/flat/func_ff/"
+  cp "$flat_tt/func_tt/boundary.rpt" "$folder/flat_tt/func_tt/"
 }
 
 # Shift some arcs of one model, and check that the shift took
@@ -48,7 +51,7 @@ shift_arcs() {
 prepare() {
   local name=$1 folder=$build/$1
   copy_inputs "$folder"
-  export MODEL_VIEWS=$folder/views MODEL_FLAT=$folder/flat MODEL_OUT=$folder/out
+  export MODEL_VIEWS=$folder/views MODEL_FLAT=$folder/flat MODEL_FLAT_TT=$folder/flat_tt MODEL_OUT=$folder/out
   case $name in
     early_output_arcs)
       shift_arcs "$folder/views/tlbi_top_ss.lib" '^fill_ready$' clk rising_edge -100 || return 1
@@ -57,6 +60,14 @@ prepare() {
     early_hold_arcs)
       shift_arcs "$folder/views/tlbi_top_ff.lib" '^h' hclk hold_rising -50 || return 1
       expected="failed: ahb_lite inputs hold at ff: the model reads"
+      ;;
+    late_typical_arcs)
+      shift_arcs "$folder/views/tlbi_top_tt.lib" '^lookup2_' clk rising_edge 60 || return 1
+      expected="failed: lookup2 outputs hold at tt: the model reads"
+      ;;
+    missing_typical_group)
+      grep -v '^slack fill ' "$flat_tt/func_tt/boundary.rpt" > "$folder/flat_tt/func_tt/boundary.rpt"
+      expected="failed: fill inputs setup at tt: flat has no line"
       ;;
     missing_group)
       grep -v '^slack sync_completion ' "$flat/func_ff/boundary.rpt" > "$folder/flat/func_ff/boundary.rpt"
@@ -90,7 +101,7 @@ prepare() {
 
 # Run the good inputs first, because a case must not fail only with a message that they give too
 say "good inputs: started"
-MODEL_VIEWS=$views MODEL_FLAT=$flat MODEL_OUT=$build/good/out scripts/top_model_compare.sh > "$build/good.log" 2>&1
+MODEL_VIEWS=$views MODEL_FLAT=$flat MODEL_FLAT_TT=$flat_tt MODEL_OUT=$build/good/out scripts/top_model_compare.sh > "$build/good.log" 2>&1
 say "good inputs, for reference: $(tail -n 1 "$build/good.log")"
 
 # Run one case and keep its verdict
@@ -116,7 +127,7 @@ run_case() {
   say "$name: $(cat "$folder/verdict.txt")"
 }
 
-names="early_output_arcs early_hold_arcs missing_group no_flat_path unparsed_line unmatched_port missing_reference missing_model"
+names="early_output_arcs early_hold_arcs late_typical_arcs missing_typical_group missing_group no_flat_path unparsed_line unmatched_port missing_reference missing_model"
 for name in $names; do
   say "$name: started"
   run_case "$name"
