@@ -45,6 +45,7 @@ include flow/top.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 # Continuous integration: each level's function checks, the slice through global placement with
 # its flow checks, early sign-off of every level, the floorplan check on the legalized slice, the four-state
@@ -83,16 +84,16 @@ ci-top-early: ci-slice-flow ci-root-early
 	signoff run signoff/tlbi_top.toml --early build/flow/top/results/asap7/tlbi_top/base/1_2_yosys.v --out $(CI_OUT)/early_top
 
 # Sign-off: every level from its RTL to GDS and views, the sign-off command at every level, partitions
-# first, then the project's own checks. Each step runs even when an earlier one has failed, so that one
-# run lists every miss, and the last step fails if any step did. Steps that do not wait for each other run
-# side by side: the two partitions, then the partitions' sign-off beside the top's flow. Each step's log
-# and exit code are kept in build/signoff_steps.
+# first, then the project's own checks and the hand-off folder. Each step runs even when an earlier one has
+# failed, so that one run lists every miss, and the last step fails if any step did. Steps that do not wait
+# for each other run side by side: the two partitions, then the partitions' sign-off beside the top's flow.
+# Each step's log and exit code are kept in build/signoff_steps.
 SIGNOFF_STEPS_DIR = build/signoff_steps
 SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-order signoff-top \
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
-  flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
-  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases
+  flat-timing flat-timing-tt ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
+  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases handoff handoff-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
@@ -108,12 +109,15 @@ signoff_after_check-targets-slice = slice-views
 signoff_after_check-targets-root = root-views
 signoff_after_check-targets-top = top-views
 signoff_after_flat-timing = signoff-slice signoff-root signoff-top
+signoff_after_flat-timing-tt = signoff-slice signoff-root signoff-top
 signoff_after_ir-split = signoff-slice signoff-root signoff-top
 signoff_after_scan-shift-cases = slice-views
 signoff_after_check-targets-cases = slice-views root-views top-views
 signoff_after_flat-timing-cases = signoff-slice signoff-root signoff-top
-signoff_after_top-model-compare = top-views flat-timing
-signoff_after_top-model-compare-cases = top-views flat-timing
+signoff_after_top-model-compare = top-views flat-timing flat-timing-tt
+signoff_after_top-model-compare-cases = top-views flat-timing flat-timing-tt
+signoff_after_handoff = slice-views root-views top-views pin-order
+signoff_after_handoff-cases = handoff
 
 # Threads of each sign-off run: the partitions' runs share the machine with the top's flow
 SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12

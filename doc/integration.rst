@@ -6,7 +6,7 @@ The subsystem is delivered as the hardened block ``tlbi_top``, 350.37 x 333.37 u
 Hand-off views
 --------------
 
-``make slice-views root-views top-views`` writes the views of each level into ``build/views/NAME``, and ``make pin-order`` adds the pin tables of each level there. Every file is built from the level's final routed database.
+``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. On the build of run 028 it gathers 44 files of 512 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +29,19 @@ Hand-off views
    * - ``NAME_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - yes
      - yes, the top's own nets
-   * - ``NAME.sdc``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode
+     - constraints of each mode, with the crossings' bounds
+   * - ``NAME_model.sdc``
      - the functional budgets from which the timing models were written
-     - ``tlbi_top_func.sdc`` and ``tlbi_top_shift.sdc``, and ``tlbi_top_model.sdc`` from which the timing models were written
+     - the functional constraints from which the timing models were written
    * - ``NAME_pins.txt``
      - yes
      - yes
 
-The sensor's views are kept in ``views/``: ``thermal_droop_sensor.lef``, its Liberty at SS, TT and FF and its Verilog model. The layout of the sensor is not part of the delivery, so its GDS cell must come from the analog team's library when the chip is streamed out.
+The kit has one set of extraction rules, so the three SPEF files of a level are the same. The constraints of each mode are written from the final database with the typical corner's parasitics, and each budget names the register nearest the mean clock arrival as its ``-reference_pin``. The ``_model.sdc`` files still take the mean arrival from the sign-off command's helper, so they can be read only where that command is installed.
+
+The sensor's folder holds ``thermal_droop_sensor.lef``, its Liberty at SS, TT and FF and its Verilog model, which are kept in ``views/``. The layout of the sensor is not part of the delivery, so its GDS cell must come from the analog team's library when the chip is streamed out.
 
 Every timing model is written from the level's routed netlist and parasitics at one corner, with propagated clocks and no source latency, so its arcs include the level's own clock insertion delay. The top's model is written through the partitions' models, so it leaves out paths inside the partitions, as they are registered at every port. Where you need the paths across the levels, time the subsystem flat with every level's netlist and parasitics, as ``make flat-timing`` does. The SRAM and register-file views are typical only, so every figure that rests on them is an estimate.
 
@@ -121,7 +126,7 @@ The top's constraints give the subsystem's pin budgets of the specification: 550
 Timing model against flat timing
 --------------------------------
 
-The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS and the worst hold slack at FF of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing``, which writes them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS`` and ``MODEL_FLAT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
+The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib``, ``tlbi_top_tt.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS, the worst hold slack at FF and both at TT of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing`` and ``make flat-timing-tt``, which write them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS``, ``MODEL_FLAT`` and ``MODEL_FLAT_TT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
 The table gives the result for the views and sign-off outputs of run 027, the ``make signoff`` of commit 4b873e3, with flat timing run again on those outputs to write its boundary reports. Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
@@ -148,7 +153,7 @@ AHB-Lite         outputs  385.8       350.4        -35.4        70.5       94.0 
 
 At the inputs, the model is 42 to 53 ps optimistic in setup and up to 14 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the same build, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 35 to 61 ps pessimistic in setup and 24 to 43 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
 
-You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism in the table above, rounded up to a multiple of 5 ps with at least 1 ps to spare, so that the model less its band reads 1 to 6 ps less slack than flat timing. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold, and the TT model was not compared.
+You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism in the table above, rounded up to a multiple of 5 ps with at least 1 ps to spare, so that the model less its band reads 1 to 6 ps less slack than flat timing. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at SS   inputs, hold at FF   outputs, hold at FF
@@ -164,6 +169,44 @@ AHB-Lite         45 ps                 5 ps                 25 ps
 ===============  ====================  ===================  ====================
 
 On the views of run 027 the check passes with these bands, and without them it fails in 22 of the 32 comparisons. On the build of run 028 it gave the same table. The command link, for example, has 5.1 ps of setup slack at SS in flat timing, 50.8 ps through the model and 0.8 ps through the model less its 50 ps band.
+
+Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. On the build of run 028, flat timing at TT has +131.9 ps of setup slack and +14.6 ps of hold slack. The table gives the TT comparison on that build, with flat timing at TT run afterwards on its sign-off outputs. Slack is in ps, setup and hold both at TT.
+
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+group            ports    setup flat  setup model  difference   hold flat  hold model  difference
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+command link     inputs   131.9       167.4        +35.4        40.1       55.1        +15.0
+command link     outputs  273.4       247.1        -26.3        113.1      153.6       +40.5
+SYNC completion  inputs   152.5       188.8        +36.3        48.8       62.1        +13.3
+SYNC completion  outputs  253.3       227.5        -25.8        108.4      145.2       +36.8
+fill             inputs   197.8       236.9        +39.1        43.1       56.9        +13.8
+fill             outputs  388.9       363.1        -25.8        99.9       138.9       +39.1
+lookup 0         inputs   199.2       239.9        +40.7        52.6       67.5        +14.9
+lookup 0         outputs  351.9       308.5        -43.4        96.9       149.5       +52.6
+lookup 1         inputs   219.6       255.4        +35.8        43.5       62.5        +19.0
+lookup 1         outputs  350.0       311.6        -38.4        99.1       147.1       +48.0
+lookup 2         inputs   219.8       260.2        +40.3        34.0       55.2        +21.1
+lookup 2         outputs  329.8       287.6        -42.2        117.3      168.7       +51.4
+lookup 3         inputs   207.9       249.4        +41.4        46.2       65.4        +19.1
+lookup 3         outputs  342.2       298.3        -43.9        105.4      158.9       +53.6
+AHB-Lite         inputs   196.4       229.1        +32.7        26.4       28.1        +1.7
+AHB-Lite         outputs  465.5       440.3        -25.2        96.4       128.0       +31.6
+===============  =======  ==========  ===========  ===========  =========  ==========  ===========
+
+The model errs in the same directions at TT as at SS and FF. It is 33 to 41 ps optimistic in input setup and 25 to 44 ps pessimistic in output setup. In hold it is up to 21 ps optimistic at the inputs and 32 to 54 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived from this table by the same rule, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. With them the check passes on the build of run 028, and without them it fails in 24 of the 32 comparisons at TT.
+
+===============  ====================  ===================  ====================
+group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
+===============  ====================  ===================  ====================
+command link     40 ps                 20 ps                45 ps
+SYNC completion  40 ps                 15 ps                40 ps
+fill             45 ps                 15 ps                45 ps
+lookup 0         45 ps                 20 ps                55 ps
+lookup 1         40 ps                 20 ps                50 ps
+lookup 2         45 ps                 25 ps                55 ps
+lookup 3         45 ps                 25 ps                55 ps
+AHB-Lite         35 ps                 5 ps                 35 ps
+===============  ====================  ===================  ====================
 
 Power and layers
 ----------------

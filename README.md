@@ -53,7 +53,7 @@ The first such run (run 026, commit 22df1aa) gave the same figures but failed on
 - The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
 - The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
 - DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
-- The top's timing model is optimistic against flat timing, by up to 53 ps in input setup at SS, 14 ps in input hold and 43 ps in output hold at FF, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group, which `make top-model-compare` checks against flat timing. The TT model was not compared.
+- The top's timing model is optimistic against flat timing, by up to 53 ps in input setup at SS, 14 ps in input hold and 43 ps in output hold at FF, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group, which `make top-model-compare` checks against flat timing. The TT model, compared with flat timing at TT on the build of run 028, is optimistic by up to 41 ps in input setup, 21 ps in input hold and 54 ps in output hold, and has bands of its own.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 
 ## Tools
@@ -76,13 +76,15 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make check-targets-slice`, `-root`, `-top` | the targets that `signoff` does not measure, on a level's final database |
 | `make scan-shift-slice`, `-root`, `-top` | scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing` | flat timing of the whole subsystem in sta, from every level's sign-off netlist and parasitics |
+| `make flat-timing-tt` | the same in the functional mode at TT, into `build/flat_tt`, for the TT model's comparison alone |
 | `make ir-split` | the static IR of the top and each partition against their shares of 2% |
 | `make check-targets-cases`, `make scan-shift-cases`, `make flat-timing-cases` | the bad inputs on which each of those checks must fail |
 | `make test-sync-late` | the crossing runs with synchronizers that resolve a cycle late at random; `make test-sync-late-cases` runs them on RTL copies without the crossings' extra stages, which must fail |
 | `make test-root-bench-cases` | the root's own bench on an RTL copy whose SYNC completes without one slice's acknowledgement, which must fail |
 | `make top-model-compare` | the top's timing model in a wrapper against flat timing, by port group, with the guard bands of `doc/integration.rst`; `make top-model-compare-cases` gives it bad inputs |
-| `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
+| `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
+| `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest; it fails on a missing or empty view, and `make handoff-cases` gives it bad inputs |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which runs `make -j4 ci` (13 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 583051a.
