@@ -90,7 +90,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sets"
+      "+test=sets",
+      "+test=fill_stall"
     ],
     "timescale": "1ns/1ps"
   },

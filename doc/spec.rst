@@ -348,6 +348,8 @@ The workload run drives all four lookup ports at full load with fills and comman
      - cycles that a full walk adds to a SYNC's completion, worst slice
      - at most 520
 
+The ``fill_stall`` run takes each slice in turn while every slice walks all its sets at full lookup load, which leaves the slice one fill write in four cycles, and sends it ten fills back to back with six fills to the other slices among them, so that its station holds a fill for several cycles behind a different word. After the walk every fill must hit with its own translation on its own slice and miss on the other three.
+
 Root testbench
 --------------
 

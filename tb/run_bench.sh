@@ -19,6 +19,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=sets"
+  "+test=fill_stall"
 )
 
 # Collect sources, with the sensor model in place of its synthesis black box

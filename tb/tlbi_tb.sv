@@ -3390,6 +3390,128 @@ module tlbi_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Fills held at a busy slice, back to back and mixed with fills to the
+  // other slices
+
+  localparam logic [15:0] STALL_VMID = 16'h0A00;
+  localparam logic [15:0] STALL_ASID = 16'h00A0;
+  localparam logic [15:0] STALL_WALK_VMID = 16'h0A0F;
+
+  logic [35:0] stall_pages [PORTS][$];
+
+  // Look up every page on its own slice until all the misses return the
+  // generation of the last invalidation sent
+  task automatic stall_misses();
+    bit current = 1'b0;
+    for (int attempt = 0; attempt < 8 && !current; attempt++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        miss_log[port].delete();
+        foreach (stall_pages[port][index])
+          lookup(port, stall_pages[port][index], STALL_VMID, STALL_ASID, expect_miss());
+      end
+      wait_lookups_done(2000);
+      current = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        foreach (miss_log[port][index])
+          if (miss_log[port][index].vmid == STALL_VMID && miss_log[port][index].generation != longint'(model.issued))
+            current = 1'b0;
+      if (!current)
+        wait_cycles(16);
+    end
+    if (!current)
+      report_error("lookup", "misses still return an older generation after eight tries");
+  endtask
+
+  task automatic send_stall_fill(int slice, logic [35:0] page);
+    send_fill(slice, translation(page, STALL_VMID, STALL_ASID), longint'(model.issued), model.epoch);
+  endtask
+
+  task automatic test_fill_stall();
+    target_t     background [$];
+    target_t     target;
+    int          others_after [10] = '{0, 0, 0, 1, 0, 1, 1, 0, 1, 2};
+    int          other;
+    int          port;
+    longint      stalls_before;
+    entry_t      entry;
+    int unsigned written_total;
+    int unsigned discarded_total;
+
+    wait_fill_window();
+    set_all_walkers(1'b0, 8, 24);
+
+    // Keep every port at full load with lookups that miss
+    for (int lookup_port = 0; lookup_port < PORTS; lookup_port++) begin
+      background.delete();
+      for (int index = 0; index < 16; index++) begin
+        target.page = {28'h00B_0000 + 28'(lookup_port), 8'(index * 16 + 3)};
+        target.vmid = STALL_VMID + 16'h0001;
+        target.asid = STALL_ASID;
+        background.push_back(target);
+      end
+      set_pool(lookup_port, background);
+      stream_load[lookup_port] = 100;
+      port_mode[lookup_port] = PORT_STREAM;
+    end
+
+    for (int slice = 0; slice < PORTS; slice++) begin
+      start_case($sformatf("slice %0d: ten fills back to back during a full walk at full lookup load, among six to the others",
+                           slice));
+
+      // Take ten fresh pages for this slice and two for each other slice
+      for (port = 0; port < PORTS; port++) begin
+        stall_pages[port].delete();
+        for (int index = 0; index < (port == slice ? 10 : 2); index++)
+          stall_pages[port].push_back(fresh_page());
+      end
+
+      // Walk every set of every slice for a VMID that holds no entry
+      send_command(command_word(OP_INV_VMID, STALL_WALK_VMID, 16'h0000, 16'h0000));
+      wait_commands_sent(500);
+      stall_misses();
+
+      // Send the fills back to back. The last two go to other slices, so
+      // that a word of another slice is on the fill port while this slice
+      // still holds fills.
+      stalls_before = fill_stall_cycles;
+      other = 0;
+      foreach (stall_pages[slice][index]) begin
+        send_stall_fill(slice, stall_pages[slice][index]);
+        repeat (others_after[index]) begin
+          port = (slice + 1 + other % 3) % PORTS;
+          send_stall_fill(port, stall_pages[port][other / 3]);
+          other++;
+        end
+      end
+      wait_fills_done(2000);
+      note($sformatf("slice %0d: 16 fills sent, fill_ready low for %0d cycles with a fill waiting", slice,
+                     fill_stall_cycles - stalls_before));
+      if (fill_stall_cycles - stalls_before < 8)
+        report_error("bench", $sformatf("fill port stalled only %0d cycles", fill_stall_cycles - stalls_before));
+      quiesce();
+
+      // Every fill hits with its own translation on its own slice and misses on the others
+      for (int owner = 0; owner < PORTS; owner++)
+        foreach (stall_pages[owner][index]) begin
+          entry = translation(stall_pages[owner][index], STALL_VMID, STALL_ASID);
+          for (int lookup_port = 0; lookup_port < PORTS; lookup_port++)
+            lookup(lookup_port, entry.page, STALL_VMID, STALL_ASID,
+                   lookup_port == owner ? expect_hit(entry) : expect_miss());
+        end
+      wait_lookups_done(4000);
+    end
+
+    for (int lookup_port = 0; lookup_port < PORTS; lookup_port++)
+      port_mode[lookup_port] = PORT_IDLE;
+    quiesce();
+    check_fill_counters(written_total, discarded_total);
+    note($sformatf("%0d fills written and %0d discarded", written_total, discarded_total));
+    if (discarded_total != 0)
+      report_error("ahb", $sformatf("%0d fills discarded, none expected", discarded_total));
+    check_command_status();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection, watchdog and verdict
 
   int unsigned watchdog_cycles = 160000;
@@ -3432,6 +3554,7 @@ module tlbi_tb;
     case (test_name)
       "workload", "commands", "backpressure", "collisions", "generation", "reset_clk", "reset_hclk",
       "registers", "random", "sets", "crossings": started = 1'b1;
+      "fill_stall": started = 1'b1;
       default: begin
         report_error("bench", {"no run named ", test_name});
         finish_run();
@@ -3523,6 +3646,14 @@ module tlbi_tb;
     wait (started);
     if (test_name == "sets") begin
       test_sets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fill_stall") begin
+      test_fill_stall();
       finish_run();
     end
   end
