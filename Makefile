@@ -8,7 +8,8 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/thermal_droop_sensor.sv,$(sor
 SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
-.PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci
+.PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci \
+  proof-sync-tracker
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -39,6 +40,11 @@ four-state:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C formal
+
+# SYNC tracker proof by k-induction
+PROOF_JOBS ?= 4
+proof-sync-tracker:
+	PROOF_JOBS=$(PROOF_JOBS) formal/sync_tracker/run.sh
 
 include flow/flow.mk
 include flow/top.mk
@@ -92,7 +98,8 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
-  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases
+  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases \
+  proof-sync-tracker
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
