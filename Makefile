@@ -9,7 +9,7 @@ SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
 .PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci \
-  proof-sync-tracker
+  proof-sync-tracker proof-sync-tracker-cases
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -41,10 +41,13 @@ four-state:
 model:
 	$(MAKE) -C formal
 
-# SYNC tracker proof by k-induction
+# SYNC tracker proof by k-induction, and the same proof on planted faults, which must fail
 PROOF_JOBS ?= 4
 proof-sync-tracker:
 	PROOF_JOBS=$(PROOF_JOBS) formal/sync_tracker/run.sh
+
+proof-sync-tracker-cases:
+	PROOF_JOBS=$(PROOF_JOBS) tests/cases/sync_tracker/run.sh
 
 include flow/flow.mk
 include flow/top.mk
@@ -99,7 +102,7 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   check-targets-slice check-targets-root check-targets-top \
   flat-timing ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
   top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases \
-  proof-sync-tracker
+  proof-sync-tracker proof-sync-tracker-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
