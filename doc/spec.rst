@@ -274,6 +274,11 @@ It is an extra bench in ``signoff/tlbi_root.toml``. The sign-off command's cover
 
 Two of the root's mutants change nothing at the subsystem's ports and are caught only by this testbench. One sets ``tree_valid`` in every cycle, which the tree check catches, and the other sends the VMID and a last set of 255 in SYNC and invalidate-all messages, which the unused-field check catches. ``make test-root-bench-cases`` applies each patch in ``tests/cases/root_bench`` to a copy of the RTL and runs the testbench there, after a clean copy has passed every run. Each case must fail with its own error. The one case, ``sync_three_acks``, completes a SYNC without the acknowledgement of slice 3, and all seven runs fail on it.
 
+SYNC tracker proof
+------------------
+
+The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. Because each station passes an acknowledgement on once and leaves reset in the same cycle as the root, the mutant changes nothing at the subsystem's ports.
+
 Late synchronizer runs
 ----------------------
 

@@ -48,7 +48,7 @@ The first such run (run 026, commit 22df1aa) gave the same figures but failed on
 ## Known weaknesses
 
 - The subsystem testbench leaves two root mutants alive, because the subsystem's ports cannot see them: `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slices never read, and the sender's `tree_valid` stuck at 1 is masked by the stations. The root's own bench (`tb/tlbi_root_tb.sv`, an extra bench of the root's sign-off configuration) catches both at the root's ports, so CI's mutant run catches 30 of 30 and 20 of 20. `signoff run --release` counts the subsystem testbench alone, which catches 29 of 30 and 19 of 20.
-- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour, because a slice acknowledges only SYNC messages that the tracker has already queued, but no proof of that was completed.
+- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour. `make proof-sync-tracker` proves this by k-induction on the root, given that a slice acknowledges each SYNC at most once, and `make signoff` runs it. The sign-off command still counts the mutant as a survivor.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
 - The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
 - The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
@@ -58,7 +58,7 @@ The first such run (run 026, commit 22df1aa) gave the same figures but failed on
 
 ## Tools
 
-You need these installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. `make model` also needs rumur, from the Debian package of that name.
+You need these installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. `make model` also needs rumur, from the Debian package of that name, and `make proof-sync-tracker` needs SymbiYosys with Yices.
 
 ## Building and testing
 
@@ -80,6 +80,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make check-targets-cases`, `make scan-shift-cases`, `make flat-timing-cases` | the bad inputs on which each of those checks must fail |
 | `make test-sync-late` | the crossing runs with synchronizers that resolve a cycle late at random; `make test-sync-late-cases` runs them on RTL copies without the crossings' extra stages, which must fail |
 | `make test-root-bench-cases` | the root's own bench on an RTL copy whose SYNC completes without one slice's acknowledgement, which must fail |
+| `make proof-sync-tracker` | the SymbiYosys proof that no slice's SYNC acknowledgement count exceeds the outstanding SYNCs, one task per slice and a cover run (4 jobs); `make proof-sync-tracker-cases` runs it without the slices' rule and on a faulty RTL copy, and both must fail |
 | `make top-model-compare` | the top's timing model in a wrapper against flat timing, by port group, with the guard bands of `doc/integration.rst`; `make top-model-compare-cases` gives it bad inputs |
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
