@@ -8,7 +8,8 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/thermal_droop_sensor.sv,$(sor
 SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
-.PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci
+.PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci \
+  proof-sync-tracker proof-sync-tracker-cases
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -39,6 +40,14 @@ four-state:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C formal
+
+# SYNC tracker proof by k-induction, and the same proof on planted faults, which must fail
+PROOF_JOBS ?= 4
+proof-sync-tracker:
+	PROOF_JOBS=$(PROOF_JOBS) formal/sync_tracker/run.sh
+
+proof-sync-tracker-cases:
+	PROOF_JOBS=$(PROOF_JOBS) tests/cases/sync_tracker/run.sh
 
 include flow/flow.mk
 include flow/top.mk
@@ -93,7 +102,8 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   scan-shift-slice scan-shift-root scan-shift-top \
   check-targets-slice check-targets-root check-targets-top \
   flat-timing flat-timing-tt ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
-  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases handoff handoff-cases
+  top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases \
+  proof-sync-tracker proof-sync-tracker-cases handoff handoff-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
@@ -118,6 +128,8 @@ signoff_after_top-model-compare = top-views flat-timing flat-timing-tt
 signoff_after_top-model-compare-cases = top-views flat-timing flat-timing-tt
 signoff_after_handoff = slice-views root-views top-views pin-order
 signoff_after_handoff-cases = handoff
+signoff_after_proof-sync-tracker = root-views
+signoff_after_proof-sync-tracker-cases = root-views
 
 # Threads of each sign-off run: the partitions' runs share the machine with the top's flow
 SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12
