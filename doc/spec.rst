@@ -110,6 +110,8 @@ Top
 
 The top holds the command and completion skid stages, one tree and fill station above each slice, the fill distributor, the AHB-Lite slave and its registers on ``hclk``, the sensor readout on ``ref_clk``, the reset synchronizers and the sensor.
 
+In every skid stage the output word loads whenever the output is free and the skid word whenever it is empty, and only the valid flops decide what is passed on. An input's valid therefore drives a few control flops and no data enable. In the first design the valid enabled all 130 data flops of the command and fill stages, and flat timing of run 028 put the subsystem's worst setup path there, from ``cmd_valid`` at +5.1 ps at SS. The change was made after RTL freeze for that reason, and run 029 gives the command link +69.9 ps and the fill port +181.8 ps on the same paths.
+
 .. list-table::
    :header-rows: 1
 

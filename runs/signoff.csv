@@ -34,7 +34,7 @@ tlbi_slice,excepted_endpoints,0
 tlbi_slice,exceptions,2
 tlbi_slice,hold_slack_ns,0.004831
 tlbi_slice,period_ns,1
-tlbi_slice,power_mw,62.4327
+tlbi_slice,power_mw,62.4515
 tlbi_slice,setup_slack_ns,0.01002
 tlbi_slice,synth_cells,24084
 tlbi_slice,timed_endpoints,17054
@@ -47,16 +47,17 @@ tlbi_top,bench_lookup_fill_rate_pct,100
 tlbi_top,bench_lookup_rate_pct,100
 tlbi_top,bench_walk_lookup_rate_pct,50
 tlbi_top,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_top,cell_area_um2,2191.3
+tlbi_top,cell_area_um2,2223.61
 tlbi_top,core_area_um2,115259
 tlbi_top,die_area_um2,116802
+tlbi_top,die_aspect_ratio,1.05099
 tlbi_top,excepted_endpoints,1058
 tlbi_top,exceptions,62
-tlbi_top,hold_slack_ns,0.010096
+tlbi_top,hold_slack_ns,0.010365
 tlbi_top,max_delays_ns,1
 tlbi_top,period_ns,1
-tlbi_top,power_mw,277.306
-tlbi_top,setup_slack_ns,0.005633
-tlbi_top,synth_cells,13096
+tlbi_top,power_mw,9.14145
+tlbi_top,setup_slack_ns,0.029575
+tlbi_top,synth_cells,12018
 tlbi_top,timed_endpoints,14386
-tlbi_top,wire_length_um,201375
+tlbi_top,wire_length_um,198305
