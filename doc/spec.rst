@@ -390,7 +390,7 @@ Two of the root's mutants change nothing at the subsystem's ports and are caught
 SYNC tracker proof
 ------------------
 
-The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. Because each station passes an acknowledgement on once and leaves reset in the same cycle as the root, the mutant changes nothing at the subsystem's ports.
+The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. ``make proof-slice-sync-ack`` proves that rule by k-induction on ``tlbi_slice``, with every other input and the SRAMs' read data free. The slice's acknowledgements never exceed the SYNC messages it has taken in since reset, and at most 9 are unanswered (8 in the message register and FIFO and one being finished). A second task on ``tlbi_top``, with the outputs of both partitions free, proves that each tree station passes every message, credit and acknowledgement on exactly one cycle later and that the stations and the root leave reset in the same cycle, so the rule holds at the root's ports with every count shifted by that cycle. The slice proof still assumes that the slice is sent a message only while it has a free credit, counted at its own ports, which follows from the root's credit counter but is not proved, and ``make proof-slice-sync-ack-cases`` shows the proofs failing without that assumption and on three planted RTL faults.
 
 Late synchronizer runs
 ----------------------

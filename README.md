@@ -58,7 +58,7 @@ The first such run (run 026, commit 22df1aa) gave the same figures but failed on
 
 ## Tools
 
-You need these installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. `make model` also needs rumur, from the Debian package of that name, and `make proof-sync-tracker` needs SymbiYosys with Yices.
+You need these installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. `make model` also needs rumur, from the Debian package of that name, `make proof-sync-tracker` needs SymbiYosys with Yices, and `make proof-slice-sync-ack` also needs Z3.
 
 ## Building and testing
 
@@ -82,6 +82,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make test-sync-late` | the crossing runs with synchronizers that resolve a cycle late at random; `make test-sync-late-cases` runs them on RTL copies without the crossings' extra stages, which must fail |
 | `make test-root-bench-cases` | the root's own bench on an RTL copy whose SYNC completes without one slice's acknowledgement, which must fail |
 | `make proof-sync-tracker` | the SymbiYosys proof that no slice's SYNC acknowledgement count exceeds the outstanding SYNCs, one task per slice and a cover run (4 jobs); `make proof-sync-tracker-cases` runs it without the slices' rule and on a faulty RTL copy, and both must fail |
+| `make proof-slice-sync-ack` | the SymbiYosys proofs that a slice acknowledges each SYNC it has received at most once and that the tree stations pass acknowledgements on one cycle later, each with a cover run; `make proof-slice-sync-ack-cases` runs them without the credit rule and on three faulty RTL copies, and all must fail |
 | `make top-model-compare` | the top's timing model in a wrapper against flat timing, by port group, with the guard bands of `doc/integration.rst`; `make top-model-compare-cases` gives it bad inputs |
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
