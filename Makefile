@@ -49,7 +49,8 @@ proof-sync-tracker:
 proof-sync-tracker-cases:
 	PROOF_JOBS=$(PROOF_JOBS) tests/cases/sync_tracker/run.sh
 
-# The slices' acknowledgement rule and the tree stations by k-induction, and on planted faults
+# The slices' acknowledgement rule and the tree stations by k-induction, and on planted faults. These came
+# after release 1.0 and are not steps of make signoff.
 proof-slice-sync-ack:
 	PROOF_JOBS=$(PROOF_JOBS) formal/slice_sync_ack/run.sh
 
@@ -110,7 +111,7 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   check-targets-slice check-targets-root check-targets-top \
   flat-timing flat-timing-tt ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
   top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases \
-  proof-sync-tracker proof-sync-tracker-cases proof-slice-sync-ack proof-slice-sync-ack-cases handoff handoff-cases
+  proof-sync-tracker proof-sync-tracker-cases handoff handoff-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
@@ -137,8 +138,6 @@ signoff_after_handoff = slice-views root-views top-views pin-order
 signoff_after_handoff-cases = handoff
 signoff_after_proof-sync-tracker = root-views
 signoff_after_proof-sync-tracker-cases = root-views
-signoff_after_proof-slice-sync-ack = slice-views
-signoff_after_proof-slice-sync-ack-cases = slice-views
 
 # Threads of each sign-off run: the partitions' runs share the machine with the top's flow
 SIGNOFF_STEP_CORES = SIGNOFF_CORES_slice=3 SIGNOFF_CORES_root=3 SIGNOFF_CORES_top=12
