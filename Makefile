@@ -49,8 +49,8 @@ proof-sync-tracker:
 proof-sync-tracker-cases:
 	PROOF_JOBS=$(PROOF_JOBS) tests/cases/sync_tracker/run.sh
 
-# The slices' acknowledgement rule and the tree stations by k-induction, and on planted faults. These came
-# after release 1.0 and are not steps of make signoff.
+# The slices' acknowledgement rule and the tree stations by k-induction, and on planted faults, outside
+# make signoff
 proof-slice-sync-ack:
 	PROOF_JOBS=$(PROOF_JOBS) formal/slice_sync_ack/run.sh
 

@@ -6,7 +6,7 @@ The subsystem is delivered as the hardened block ``tlbi_top``, 350.37 x 333.37 u
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. On the build of run 028 it gathers 44 files of 512 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
+``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release run (run 030) it gathers 44 files of 506 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Every timing model is written from the level's routed netlist and parasitics at 
 Pin order
 ---------
 
-Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 026.
+Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 030.
 
 .. list-table::
    :header-rows: 1
@@ -104,56 +104,98 @@ Clocks and budgets
 
    * - clock
      - period
-     - insertion delay at SS, pin to registers
+     - insertion delay at SS, pin to the top's registers
      - skew at SS
    * - ``clk``
      - 1.0 ns
-     - 456.5 to 485.1 ps
-     - 28.7 ps
+     - 463.0 to 518.8 ps, mean 477.8 ps at the port registers
+     - 55.8 ps
    * - ``hclk``
      - 1.0 ns, asynchronous to ``clk``
-     - 201.6 to 226.8 ps
-     - 25.3 ps
+     - 129.5 to 137.7 ps
+     - 8.3 ps
    * - ``ref_clk``
      - 10 ns, asynchronous to ``clk``
-     - 184.0 to 201.8 ps
-     - 17.8 ps
+     - 172.8 to 195.8 ps
+     - 22.9 ps
 
-The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 026. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin. In scan shift every clock runs at 100 MHz.
+The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 030. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
 
-The top's constraints give the subsystem's pin budgets of the specification: 550 ps on the command link, 450 ps on the fill port, 400 ps on the lookup ports and 350 ps on AHB-Lite, in and out, counted from the mean clock arrival of the port registers. The top's port registers stand at most 16.2 ps from that mean at SS in run 026. Because the budgets count from that mean, the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the insertion delay above. The partitions' budgets are derived in the specification, in its section on partition port budgets.
+The budgets count from the mean clock arrival of the port registers. The top's port registers stand at most 14.7 ps from that mean at SS (at most 50 ps is allowed), so the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the mean arrival above. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - input and output delay, max
+     - min
+   * - ``tlbi_top``
+     - ``cmd_*``, ``cmd_done_*``
+     - 550 ps
+     - 0 ps
+   * - ``tlbi_top``
+     - ``fill_*``
+     - 450 ps
+     - 0 ps
+   * - ``tlbi_top``
+     - ``lookupN_*``
+     - 400 ps
+     - 0 ps
+   * - ``tlbi_top``
+     - AHB-Lite and ``hresetn``
+     - 350 ps
+     - 0 ps
+   * - ``tlbi_top``
+     - ``scan_in[*]``, ``scan_out[*]`` in the functional mode, on each chain's clock
+     - 350 ps
+     - 0 ps
+   * - ``tlbi_slice``
+     - ``lookup_req_*``, ``lookup_resp_*``
+     - 450 ps
+     - 0 ps
+   * - ``tlbi_slice``
+     - ``fill_*``, ``tree_*``, ``config_*``, ``status_*``, ``rst_n``, ``scan_*``
+     - 350 ps
+     - 0 ps
+   * - ``tlbi_root``
+     - ``cmd_*``, ``cmd_done_*``, ``tree_*``, ``status_*``, ``rst_n``, ``scan_*``
+     - 350 ps
+     - 0 ps
+
+The partitions' budgets are those of their ``_model.sdc`` files, from which their timing models were written, and the specification derives them in its section on partition port budgets. You need them only if you place a partition on its own. ``rst_n`` and ``ref_rst_n`` at the subsystem's pins are asynchronous and bounded by ``set_max_delay`` of 1.0 ns.
 
 Timing model against flat timing
 --------------------------------
 
 The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib``, ``tlbi_top_tt.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS, the worst hold slack at FF and both at TT of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing`` and ``make flat-timing-tt``, which write them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS``, ``MODEL_FLAT`` and ``MODEL_FLAT_TT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
-The table gives the result for the views and sign-off outputs of run 027, the ``make signoff`` of commit 4b873e3, with flat timing run again on those outputs to write its boundary reports. Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
+The table gives the result for the views and sign-off outputs of the release run (run 030). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
-command link     inputs   5.1         50.8         +45.7        18.3       29.3        +11.0
-command link     outputs  218.4       181.6        -36.8        89.4       120.0       +30.6
-SYNC completion  inputs   21.6        68.5         +47.0        22.2       33.2        +11.0
-SYNC completion  outputs  173.6       137.5        -36.2        84.4       111.9       +27.5
-fill             inputs   38.8        91.4         +52.6        20.9       31.6        +10.7
-fill             outputs  332.6       296.3        -36.2        77.5       106.5       +29.0
-lookup 0         inputs   56.6        105.2        +48.6        23.0       33.0        +10.0
-lookup 0         outputs  276.8       215.8        -60.9        73.7       115.5       +41.8
-lookup 1         inputs   87.5        129.1        +41.6        18.8       32.6        +13.8
-lookup 1         outputs  274.2       220.1        -54.2        75.3       113.9       +38.6
-lookup 2         inputs   83.7        132.1        +48.4        10.0       22.9        +12.9
-lookup 2         outputs  247.8       188.1        -59.7        91.0       131.9       +41.0
-lookup 3         inputs   60.5        109.6        +49.1        15.9       27.2        +11.3
-lookup 3         outputs  272.8       211.5        -61.3        85.1       127.8       +42.7
-AHB-Lite         inputs   25.8        67.3         +41.5        12.6       14.8        +2.1
-AHB-Lite         outputs  385.8       350.4        -35.4        70.5       94.0        +23.5
+command link     inputs   69.9        112.0        +42.0        18.6       30.9        +12.3
+command link     outputs  274.3       237.3        -37.1        61.6       90.5        +28.9
+SYNC completion  inputs   36.2        81.6         +45.3        25.8       37.2        +11.3
+SYNC completion  outputs  169.5       134.2        -35.4        75.3       103.4       +28.1
+fill             inputs   181.8       223.6        +41.9        21.4       33.4        +12.0
+fill             outputs  314.9       279.3        -35.6        79.5       105.9       +26.4
+lookup 0         inputs   67.7        116.3        +48.6        24.1       36.6        +12.5
+lookup 0         outputs  264.3       204.3        -60.0        80.1       120.9       +40.8
+lookup 1         inputs   75.1        120.5        +45.5        18.2       32.8        +14.5
+lookup 1         outputs  256.5       200.4        -56.1        82.7       121.3       +38.6
+lookup 2         inputs   69.1        116.3        +47.2        13.1       25.7        +12.6
+lookup 2         outputs  264.0       205.1        -58.8        82.8       122.9       +40.0
+lookup 3         inputs   47.0        94.5         +47.5        20.1       31.6        +11.4
+lookup 3         outputs  286.5       226.6        -59.9        76.0       117.3       +41.3
+AHB-Lite         inputs   134.9       163.2        +28.4        19.3       23.0        +3.7
+AHB-Lite         outputs  387.7       360.5        -27.2        69.9       88.1        +18.2
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-At the inputs, the model is 42 to 53 ps optimistic in setup and up to 14 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the same build, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 35 to 61 ps pessimistic in setup and 24 to 43 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
+At the inputs, the model is 28 to 49 ps optimistic in setup and up to 15 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the build of run 027, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 27 to 60 ps pessimistic in setup and 18 to 41 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
 
-You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism in the table above, rounded up to a multiple of 5 ps with at least 1 ps to spare, so that the model less its band reads 1 to 6 ps less slack than flat timing. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
+You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the build of run 027 or on that of run 029 (the release's layout), whichever is larger, so that the model less its band reads at least 1 ps less slack than flat timing. A band taken from one build alone failed by up to 3 ps on the other, because the top's placement moves the optimism. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at SS   inputs, hold at FF   outputs, hold at FF
@@ -162,57 +204,96 @@ command link     50 ps                 15 ps                35 ps
 SYNC completion  50 ps                 15 ps                30 ps
 fill             55 ps                 15 ps                30 ps
 lookup 0         50 ps                 15 ps                45 ps
-lookup 1         45 ps                 15 ps                40 ps
+lookup 1         50 ps                 20 ps                40 ps
 lookup 2         50 ps                 15 ps                45 ps
 lookup 3         55 ps                 15 ps                45 ps
 AHB-Lite         45 ps                 5 ps                 25 ps
 ===============  ====================  ===================  ====================
 
-On the views of run 027 the check passes with these bands, and without them it fails in 22 of the 32 comparisons. On the build of run 028 it gave the same table. The command link, for example, has 5.1 ps of setup slack at SS in flat timing, 50.8 ps through the model and 0.8 ps through the model less its 50 ps band.
+In run 030 the check passes with these bands, and without them it fails in 24 of the 32 comparisons. The command link, for example, has 69.9 ps of setup slack at SS in flat timing, 112.0 ps through the model and 62.0 ps through the model less its 50 ps band.
 
-Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. On the build of run 028, flat timing at TT has +131.9 ps of setup slack and +14.6 ps of hold slack. The table gives the TT comparison on that build, with flat timing at TT run afterwards on its sign-off outputs. Slack is in ps, setup and hold both at TT.
+Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 030, flat timing at TT has +160.3 ps of setup slack and +13.4 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
-command link     inputs   131.9       167.4        +35.4        40.1       55.1        +15.0
-command link     outputs  273.4       247.1        -26.3        113.1      153.6       +40.5
-SYNC completion  inputs   152.5       188.8        +36.3        48.8       62.1        +13.3
-SYNC completion  outputs  253.3       227.5        -25.8        108.4      145.2       +36.8
-fill             inputs   197.8       236.9        +39.1        43.1       56.9        +13.8
-fill             outputs  388.9       363.1        -25.8        99.9       138.9       +39.1
-lookup 0         inputs   199.2       239.9        +40.7        52.6       67.5        +14.9
-lookup 0         outputs  351.9       308.5        -43.4        96.9       149.5       +52.6
-lookup 1         inputs   219.6       255.4        +35.8        43.5       62.5        +19.0
-lookup 1         outputs  350.0       311.6        -38.4        99.1       147.1       +48.0
-lookup 2         inputs   219.8       260.2        +40.3        34.0       55.2        +21.1
-lookup 2         outputs  329.8       287.6        -42.2        117.3      168.7       +51.4
-lookup 3         inputs   207.9       249.4        +41.4        46.2       65.4        +19.1
-lookup 3         outputs  342.2       298.3        -43.9        105.4      158.9       +53.6
-AHB-Lite         inputs   196.4       229.1        +32.7        26.4       28.1        +1.7
-AHB-Lite         outputs  465.5       440.3        -25.2        96.4       128.0       +31.6
+command link     inputs   188.2       221.6        +33.4        41.5       57.0        +15.5
+command link     outputs  315.2       289.1        -26.1        78.9       117.5       +38.6
+SYNC completion  inputs   160.2       194.8        +34.6        46.7       60.9        +14.2
+SYNC completion  outputs  252.4       227.5        -24.9        99.5       137.4       +37.9
+fill             inputs   292.5       324.9        +32.4        42.5       58.2        +15.6
+fill             outputs  381.2       356.1        -25.1        108.1      143.3       +35.3
+lookup 0         inputs   207.7       247.8        +40.1        47.6       68.6        +21.0
+lookup 0         outputs  342.7       300.5        -42.2        104.4      156.0       +51.6
+lookup 1         inputs   212.2       249.9        +37.8        43.1       66.3        +23.2
+lookup 1         outputs  337.9       298.6        -39.3        108.8      157.4       +48.6
+lookup 2         inputs   209.8       248.8        +39.0        43.1       60.7        +17.6
+lookup 2         outputs  341.1       299.8        -41.2        106.3      156.7       +50.3
+lookup 3         inputs   197.1       236.7        +39.6        56.0       72.2        +16.2
+lookup 3         outputs  353.4       311.2        -42.2        94.2       146.1       +51.9
+AHB-Lite         inputs   281.8       302.6        +20.8        34.2       39.4        +5.2
+AHB-Lite         outputs  464.3       444.6        -19.7        95.2       118.1       +22.9
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The model errs in the same directions at TT as at SS and FF. It is 33 to 41 ps optimistic in input setup and 25 to 44 ps pessimistic in output setup. In hold it is up to 21 ps optimistic at the inputs and 32 to 54 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived from this table by the same rule, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. With them the check passes on the build of run 028, and without them it fails in 24 of the 32 comparisons at TT.
+The model errs in the same directions at TT as at SS and FF. It is 20 to 41 ps optimistic in input setup and 19 to 43 ps pessimistic in output setup. In hold it is up to 24 ps optimistic at the inputs and 22 to 52 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028 and 029, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. With them the check passes in run 030, and without them it fails in 24 of the 32 comparisons at TT.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
 ===============  ====================  ===================  ====================
 command link     40 ps                 20 ps                45 ps
-SYNC completion  40 ps                 15 ps                40 ps
-fill             45 ps                 15 ps                45 ps
-lookup 0         45 ps                 20 ps                55 ps
-lookup 1         40 ps                 20 ps                50 ps
+SYNC completion  40 ps                 20 ps                40 ps
+fill             45 ps                 20 ps                45 ps
+lookup 0         45 ps                 25 ps                55 ps
+lookup 1         40 ps                 25 ps                50 ps
 lookup 2         45 ps                 25 ps                55 ps
 lookup 3         45 ps                 25 ps                55 ps
-AHB-Lite         35 ps                 5 ps                 35 ps
+AHB-Lite         35 ps                 10 ps                35 ps
 ===============  ====================  ===================  ====================
 
 Power and layers
 ----------------
 
-The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 026. M8 and M9 carry only power. VDD and VSS bump sites stand on a 40 um pitch for each rail, with a column over each channel between two slices.
+The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 030. M8 and M9 carry only power. VDD and VSS bump sites stand on a 40 um pitch for each rail, with a column over each channel between two slices.
 
 The sensor's VDDA and VSSA use the two bump sites nearest the die's centre and run on their own M9 and M8 stripes, cut out of the core mesh. They must stay on their own bumps and must not be tied to VDD or VSS in the chip. The sensor draws 1.5 mA from VDDA.
 
-The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. Run 026 gives 1.37% on VDD at the top, 0.24% in the slice and 0.34% in the root, so the summed drop is at most 1.71% of the supply. These figures assume ideal supplies at the bumps, so the chip's own drop above the bumps adds to them.
+The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 030, with the SRAMs at 4 mW and the register files at 2 mW each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - share
+     - static drop
+   * - VDD, top grid
+     - 1.5%
+     - 1.37%
+   * - VSS, top grid
+     - 1.5%
+     - 1.24%
+   * - VDDA
+     - 1.5%
+     - 0.83%
+   * - VSSA
+     - 1.5%
+     - 0.76%
+   * - inside ``tlbi_slice``
+     - 0.5%
+     - 0.24%
+   * - inside ``tlbi_root``
+     - 0.5%
+     - 0.34%
+   * - top and partition summed
+     - 2%
+     - 1.71% with the root, 1.61% with a slice
+
+These figures assume ideal supplies at the bumps, so the chip's own drop above the bumps adds to them.
+
+What the chip supplies
+----------------------
+
+- The sensor's layout. The subsystem's GDS holds no shapes for ``u_sensor``, so the chip's stream-out must merge the ``thermal_droop_sensor`` cell from the analog team's library at that instance.
+- Two dedicated bumps for VDDA and VSSA at the two sites nearest the die's centre, tied to no core supply anywhere in the chip, and 1.5 mA of VDDA current.
+- VDD and VSS bumps on the 40 um lattice over the whole subsystem, on M9 and M8.
+- ``clk``, ``hclk`` and ``ref_clk`` at the periods above, with the chip's tree balanced to the mean insertion delay above, and the three resets, with ``hresetn`` timed as an AHB-Lite input.
+- The M7 tracks over the subsystem that its routing blockages keep free, for the chip mesh.

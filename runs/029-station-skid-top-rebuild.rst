@@ -104,7 +104,7 @@ The top's sign-off gives setup +29.6 ps at SS (from ``cmd_done_ready`` into the 
 
     fail tlbi_slice: no run of its own has judged this GDS; see 'signoff help levels'
 
-because the partitions' runs had emptied their folders while the top's run read them. ``signoff run --only levels`` afterwards passed (2 of 2), and ``make signoff`` orders the runs.
+because the partitions' runs had emptied their folders while the top's run read them. ``signoff run --only levels`` afterwards passed (2 of 2), and ``make signoff`` orders the runs. The same cause left the partitions' power out of the top's: the run recorded 9.14 mW where run 028 had 277.31 mW, and its IR figures are low for the same reason (VSS 1.14% against 1.24%). Run 030 found the wrong power record.
 
 Two further results followed from the change:
 

@@ -49,3 +49,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,top,509f99a,signoff,5.6,0.0,10.1,0,0,2191.3,16044,make signoff --release from a fresh clone; SIGNOFF PASS; all 19 steps pass; later steps run by hand on f54be42
 029,top,7714d4a,eco,34.3,0.0,10.0,0,,,15317,station skid data enables off the valid inputs; top rebuilt on run 028's partitions; 53 slew and 88 hold buffers in the ECO round
 029,top,a284ec6,signoff,29.6,0.0,10.4,0,0,2223.6,15317,SIGNOFF FAIL on levels alone (partitions' runs side by side); 28 passed; goals met; figures recorded; flat +10.0 / +5.1 ps
+030,slice,20ee9b9,signoff,10.0,0.0,4.8,0,0,,25792,make signoff --release from a fresh clone; SIGNOFF PASS with lock and record
+030,root,20ee9b9,signoff,144.2,0.0,4.4,0,0,3607.3,16787,make signoff --release from a fresh clone; SIGNOFF PASS with lock and record
+030,top,20ee9b9,signoff,29.6,0.0,10.4,0,0,2223.6,15317,make signoff --release from a fresh clone; SIGNOFF FAIL on the power record alone (9.14 mW recorded in run 029); 27 of 28 steps pass; handoff 44 views
