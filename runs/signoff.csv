@@ -56,7 +56,7 @@ tlbi_top,exceptions,62
 tlbi_top,hold_slack_ns,0.010365
 tlbi_top,max_delays_ns,1
 tlbi_top,period_ns,1
-tlbi_top,power_mw,9.14145
+tlbi_top,power_mw,277.438
 tlbi_top,setup_slack_ns,0.029575
 tlbi_top,synth_cells,12018
 tlbi_top,timed_endpoints,14386

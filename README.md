@@ -4,57 +4,71 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-The design is **signed off**: `make signoff SIGNOFF_FLAGS=--release`, run from a fresh clone of commit 509f99a with an empty build folder (run 028), gave SIGNOFF PASS at every level under the release bars, with the lock compared and the figures repeating those of runs 026 and 027. The top is routed to GDS around both partitions and the sensor, and every project check passed, flat timing, the IR split, the scan shift simulations, the target checks and their bad-input cases included. The steps that later commits added to `make signoff` (the top model check and the bad RTL copies of the late-synchronizer runs and of the root's bench) were run by hand on that build at commit f54be42 and passed. The RTL is frozen at commit 5c9f890: later RTL changes need a reason from a report, a review or a failing test. `signoff/pending` is empty.
+Every level is signed off at commit 20ee9b9, but release 1.0 is not yet declared. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 030), built every level to GDS, gave SIGNOFF PASS for the slice and the root under the release bars, passed every project check and wrote the hand-off folder. The top's sign-off in that run failed on the record check alone, because `runs/signoff.csv` held a wrong figure for the top's power (9.14 mW, from a record run during which the partitions' reports were being rewritten, against 277.44 mW measured). The top's sign-off on the same build with the record written again (run 031) gives SIGNOFF PASS. A release allows no failed step, so the release run must be repeated from a fresh clone with the corrected record. `signoff/pending` is empty.
 
 ## Targets and results
 
+Every figure is from the build of run 030 (commit 20ee9b9), the top's sign-off from run 031 on that build, unless its row names another source.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +5.6 ps | run 028 (sign-off) |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.1 ps at FF | run 028 (sign-off) |
-| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +5.1 ps at SS, hold +5.4 ps at FF in `func`; `shift` passes (hold +5.4 ps at FF) | `make flat-timing`, run 028 |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +29.6 ps | sign-off |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.4 ps at FF | sign-off |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +10.0 ps at SS, hold +5.1 ps at FF in `func`; `shift` passes (hold +5.1 ps at FF) | `make flat-timing` |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
-| cells, slice (plan 22,000) | 44,000 | 24,084 at synthesis, 25,792 routed | runs 003, 026 |
-| cells, root (plan 19,000) | 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | runs 002, 026 |
-| cells, top's own (plan 12,000) | 24,000 | 13,096 at synthesis, 16,044 routed | run 028 |
+| cells, slice (plan 22,000) | at most 66,000 on the limits' 44,000 | 24,084 at synthesis, 25,792 routed | sign-off |
+| cells, root (plan 19,000) | at most 57,000 on the limits' 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | sign-off |
+| cells, top's own (plan 12,000) | at most 36,000 on the limits' 24,000 | 12,018 at synthesis, 15,317 routed | sign-off |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
-| outline | near square, 1:1 to 1.25:1 | 350.4 x 333.4 um, 1.05:1 | run 009 |
-| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root`, run 028 |
-| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top`, run 028 |
-| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top`, run 028 |
-| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*`, run 028 |
-| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | run 028 (sign-off) |
-| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | run 028 (sign-off) |
-| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split`, run 028 |
-| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | run 028 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 20, root 29 and 19 with the subsystem testbench and 30 and 20 with its own bench, top 29 and 20 | run 028 (sign-off), CI |
-| coverage (in CI) | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | `make ci` |
+| outline | near square, 1:1 to 1.25:1; at most 117,000 um2 | 350.4 x 333.4 um, 116,802 um2, 1.05:1 | sign-off goals |
+| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root` |
+| channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top` |
+| M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top` |
+| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*` |
+| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | sign-off |
+| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | sign-off |
+| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split` |
+| DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | sign-off |
+| mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | slice 30 of 30 and 20 of 20, root 29 and 19 with the subsystem testbench (30 and 20 with its own bench in CI), top 29 and 20 | sign-off |
+| coverage | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | sign-off |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
 
-## Sign-off status
+## Release 1.0
 
-| level | state | last full sign-off run | open |
-|---|---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS (run 028, commit 509f99a, `make signoff` with `--release` from a fresh clone) | none |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS (run 028, commit 509f99a) | none |
-| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS (run 028, commit 509f99a) | none |
+| level | state | verdict |
+|---|---|---|
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS with the release bars (run 030) |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS with the release bars (run 030) |
+| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF FAIL on the power record alone (run 030); SIGNOFF PASS with both outline goals when the record is written again (run 031) |
 
-The first such run (run 026, commit 22df1aa) gave the same figures but failed one step, because the target check's utilization cases read their floorplan from the slice's ECO folder, which has none. The cases were fixed in commit ff2c5d0, and run 027 passed every step, though in a clone outside the project's usual folder, where the command found no lock to compare. Run 028 repeated it with the release bars, the lock and the record check at every level.
+The candidate for release 1.0 is commit 20ee9b9 with the top's power record corrected. It differs from run 028's design in one RTL change after freeze. The skid stages of the top no longer enable their data registers from the input's valid, which flat timing of run 028 showed as the worst setup path (+5.1 ps from `cmd_valid`). The top was rebuilt on the same partitions (run 029), and its command link now has +69.9 ps flat. Run 030 also ran every step added to `make signoff` since run 028: flat timing at TT, the top model check at SS, TT and FF with its cases, the SYNC tracker proof and its cases, the late-synchronizer and root-bench bad RTL copies, and `make handoff` with its cases, all of which passed. `signoff/pending` has no row, and there is no testbench pending list. What stays open is the release run itself and the known weaknesses below.
+
+To rebuild the release and its hand-off views from a clean checkout:
+
+```
+make signoff SIGNOFF_FLAGS=--release
+make handoff
+```
+
+`make signoff` already runs `make handoff` as one of its steps, so the second command is needed only to collect the views again. The views land in `build/handoff`, one folder per level and one for the sensor, with `build/handoff/MANIFEST`. `doc/integration.rst` describes them.
 
 ## Known weaknesses
 
 - The subsystem testbench leaves two root mutants alive, because the subsystem's ports cannot see them: `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slices never read, and the sender's `tree_valid` stuck at 1 is masked by the stations. The root's own bench (`tb/tlbi_root_tb.sv`, an extra bench of the root's sign-off configuration) catches both at the root's ports, so CI's mutant run catches 30 of 30 and 20 of 20. `signoff run --release` counts the subsystem testbench alone, which catches 29 of 30 and 19 of 20.
-- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) changes no port behaviour. `make proof-sync-tracker` proves this by k-induction on the root, given that a slice acknowledges each SYNC at most once, and `make signoff` runs it. The sign-off command still counts the mutant as a survivor.
+- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) is shown to change no port behaviour by proofs, not by a test, so the sign-off command still counts it as a survivor. `make proof-sync-tracker` proves by k-induction on the root that it is equivalent if each slice acknowledges a SYNC at most once. `make proof-slice-sync-ack` proves that rule on the slice and the one-cycle passage through the tree stations. The slice proof still assumes that the root sends a slice a message only against a free credit, which nothing proves, and the last step from the stations to the root's ports is argued on paper. `make proof-slice-sync-ack` came after commit 20ee9b9, so it is not a step of `make signoff` and was run by hand at commit 2c3251a.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
-- The top's setup slack at SS is +5.6 ps in sign-off and +5.1 ps flat, on the command inputs into the command station, so the 550 ps budget of the command link leaves little margin.
-- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed at 30.3 ps against its own 50 ps bar.
+- The slice's worst setup path (+10.0 ps at SS) is also the subsystem's in flat timing, and hold is +4.4 ps in the root and +5.1 ps flat at FF. These margins rest on typical-only SRAM and register-file views.
+- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's own `clk` registers spread over 55.8 ps at SS, while its port registers stay within 14.7 ps of their mean.
 - DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
-- The top's timing model is optimistic against flat timing, by up to 53 ps in input setup at SS, 14 ps in input hold and 43 ps in output hold at FF, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group, which `make top-model-compare` checks against flat timing. The TT model, compared with flat timing at TT on the build of run 028, is optimistic by up to 41 ps in input setup, 21 ps in input hold and 54 ps in output hold, and has bands of its own.
+- The top's timing model is optimistic against flat timing, by up to 49 ps in input setup at SS, 15 ps in input hold and 41 ps in output hold at FF, and at TT by up to 41 ps, 24 ps and 52 ps, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group and corner, which `make top-model-compare` checks against flat timing. The bands are fitted to two builds, and a rebuilt top with another placement can need a few ps more.
+- The three SPEF files of each level are the same, because the kit has one set of extraction rules, so the FF and TT figures differ from SS only in the cells' delays.
+- The partitions' `_model.sdc` files take the mean clock arrival from a helper of the sign-off command, so they can be read only where that command is installed.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
+- The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
 
 ## Tools
 
@@ -84,12 +98,13 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make proof-sync-tracker` | the SymbiYosys proof that no slice's SYNC acknowledgement count exceeds the outstanding SYNCs, one task per slice and a cover run (4 jobs); `make proof-sync-tracker-cases` runs it without the slices' rule and on a faulty RTL copy, and both must fail |
 | `make proof-slice-sync-ack` | the SymbiYosys proofs that a slice acknowledges each SYNC it has received at most once and that the tree stations pass acknowledgements on one cycle later, each with a cover run; `make proof-slice-sync-ack-cases` runs them without the credit rule and on three faulty RTL copies, and all must fail |
 | `make top-model-compare` | the top's timing model in a wrapper against flat timing, by port group, with the guard bands of `doc/integration.rst`; `make top-model-compare-cases` gives it bad inputs |
-| `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
+| `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above but `make proof-slice-sync-ack`, and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
+| `make top-area` | the table of the top's area by floorplan region, measured on its final database |
 | `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest; it fails on a missing or empty view, and `make handoff-cases` gives it bad inputs |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (13 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 583051a.
+The test command is `.ci/run`, which runs `make -j4 ci` (13 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in a fresh clone of commit 20ee9b9.
 
 ## Documents
 
