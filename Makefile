@@ -9,7 +9,8 @@ SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v tb/cells/
   tb/sensor_stim_pkg.sv views/thermal_droop_sensor.v
 
 .PHONY: all lint test test-sync-late test-sync-late-cases test-root-bench-cases four-state model ci \
-  proof-sync-tracker proof-sync-tracker-cases proof-slice-sync-ack proof-slice-sync-ack-cases
+  proof-sync-tracker proof-sync-tracker-cases proof-slice-sync-ack proof-slice-sync-ack-cases \
+  proof-root-credit proof-root-credit-cases
 all: lint test
 
 # Lint the whole design with its simulation models
@@ -56,6 +57,14 @@ proof-slice-sync-ack:
 
 proof-slice-sync-ack-cases:
 	PROOF_JOBS=$(PROOF_JOBS) tests/cases/slice_sync_ack/run.sh
+
+# The root's credit bound and its passage through the tree stations by k-induction, and on planted faults,
+# outside make signoff
+proof-root-credit:
+	PROOF_JOBS=$(PROOF_JOBS) formal/root_credit/run.sh
+
+proof-root-credit-cases:
+	PROOF_JOBS=$(PROOF_JOBS) tests/cases/root_credit/run.sh
 
 include flow/flow.mk
 include flow/top.mk

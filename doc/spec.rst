@@ -390,7 +390,65 @@ Two of the root's mutants change nothing at the subsystem's ports and are caught
 SYNC tracker proof
 ------------------
 
-The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. ``make proof-slice-sync-ack`` proves that rule by k-induction on ``tlbi_slice``, with every other input and the SRAMs' read data free. The slice's acknowledgements never exceed the SYNC messages it has taken in since reset, and at most 9 are unanswered (8 in the message register and FIFO and one being finished). A second task on ``tlbi_top``, with the outputs of both partitions free, proves that each tree station passes every message, credit and acknowledgement on exactly one cycle later and that the stations and the root leave reset in the same cycle, so the rule holds at the root's ports with every count shifted by that cycle. The slice proof still assumes that the slice is sent a message only while it has a free credit, counted at its own ports, which follows from the root's credit counter but is not proved, and ``make proof-slice-sync-ack-cases`` shows the proofs failing without that assumption and on three planted RTL faults.
+The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. ``make proof-slice-sync-ack`` proves that rule by k-induction on ``tlbi_slice``, with every other input and the SRAMs' read data free. The slice's acknowledgements never exceed the SYNC messages it has taken in since reset, and at most 9 are unanswered (8 in the message register and FIFO and one being finished). A second task on ``tlbi_top``, with the outputs of both partitions free, proves that each tree station passes every message, credit and acknowledgement on exactly one cycle later and that the stations and the root leave reset in the same cycle, so the rule holds at the root's ports with every count shifted by that cycle. The slice proof assumes that the slice is sent a message only while it has a free credit, counted at its own ports, and ``make proof-slice-sync-ack-cases`` shows the proofs failing without that assumption and on three planted RTL faults. The credit proof below derives that assumption from the root's credit counter.
+
+Credit proof
+------------
+
+The root's sender keeps a count of 8 credits for each slice. It spends one on every message to the slice and takes one back for every credit that reaches its return register. ``make proof-root-credit`` proves with SymbiYosys and Yices, by k-induction, that this count never lets a slice be sent a message without a free credit. The measure is the number of messages sent to a slice since reset less the credits that the slice has returned, and it must never exceed 8. Two proofs are needed, one at each end of the tree stations.
+
+On ``tlbi_root`` the count is taken at the root's own ports, in one task for each slice. The only assumption is the slice's side of the rule: a credit for the slice arrives only while more messages have been sent to it than credits returned. The commands, the register files' read data, every SYNC acknowledgement and the other slices' credits stay free, and ``scan_en`` is held low. The induction also proves that the sender's count for the slice, the credit in the return register and the messages not yet credited add up to exactly 8.
+
+On ``tlbi_top`` the count is taken at each slice's own ports, between its tree station and the slice, with every output of both partitions and the sensor free and ``scan_en`` and ``test_mode`` held low. The proof assumes the root's bound at the root's ports, as the root proof gives it, and the slice's side of the rule at the slice's ports. It proves for every slice that the count at the slice never exceeds 8, that the count at the root equals the count at the slice plus the message and the credit held in the station, and that credits reach the root only for messages sent, which is the root proof's assumption. The slice's side of the rule at its own ports follows from the slice proof's first invariant, which equates the messages not yet credited with the message register, the FIFO and the credit register.
+
+Each of the three proofs therefore assumes what another proves, and joining them is an argument on paper. It holds because every property is a function of registers in its cycle, so a property can fail only after one that its proof assumes has failed in an earlier cycle, and none can be the first to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - design
+     - result
+     - time
+   * - ``slice0`` to ``slice3``
+     - ``tlbi_root``, one slice each
+     - proved
+     - 4 to 7 s each
+   * - ``cover``
+     - ``tlbi_root``, slice 0
+     - all 8 credits in use at step 33, a credit returned then and a ninth message sent at step 35
+     - 52 s
+   * - ``top``
+     - ``tlbi_top``, all four slices
+     - proved
+     - 7 s
+   * - ``top_cover``
+     - ``tlbi_top``, all four slices
+     - all 8 credits of every slice in use at step 19
+     - 11 s
+
+The times are from one run of ``make proof-root-credit PROOF_JOBS=2`` (52 s in all) on the sources of the commit that added the proof, after commit 11724bb, with the rest of the machine busy. The steps count both clock phases, because the proof runs in multiclock mode. The proof is run by hand and is not a step of ``make signoff``.
+
+``make proof-root-credit-cases`` applies each patch in ``tests/cases/root_credit`` to a copy of the sources in the build folder and runs one task on it. A case passes only when the task fails in its base case with a trace from reset, on the case's own assertion. A failed induction step alone, a time-out or a tool error does not count. All four cases fail as they must, in 6 s in all, at steps 1 to 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change to the copy
+     - task and failing assertion
+   * - ``no_credit_rule``
+     - root proof without the slice's side of the rule
+     - ``slice0``, count at most 8
+   * - ``sender_nine_credits``
+     - the sender leaves reset with 9 credits for each slice
+     - ``slice0``, counts add up to 8
+   * - ``no_root_bound``
+     - top proof without the root's bound
+     - ``top``, count at the slice at most 8
+   * - ``station_credit_no_reset``
+     - the tree station's credit register has no reset
+     - ``top``, count at the root equals the count at the slice and in the station
 
 Late synchronizer runs
 ----------------------
