@@ -50,8 +50,8 @@ proof-sync-tracker:
 proof-sync-tracker-cases:
 	PROOF_JOBS=$(PROOF_JOBS) tests/cases/sync_tracker/run.sh
 
-# The slices' acknowledgement rule and the tree stations by k-induction, and on planted faults, outside
-# make signoff
+# The acknowledgement rule on the slice, through the tree stations and at the root's ports by k-induction,
+# and on planted faults, outside make signoff
 proof-slice-sync-ack:
 	PROOF_JOBS=$(PROOF_JOBS) formal/slice_sync_ack/run.sh
 

@@ -390,7 +390,79 @@ Two of the root's mutants change nothing at the subsystem's ports and are caught
 SYNC tracker proof
 ------------------
 
-The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue, assuming only that the slice acknowledges each SYNC sent to it at most once. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register. ``make proof-slice-sync-ack`` proves that rule by k-induction on ``tlbi_slice``, with every other input and the SRAMs' read data free. The slice's acknowledgements never exceed the SYNC messages it has taken in since reset, and at most 9 are unanswered (8 in the message register and FIFO and one being finished). A second task on ``tlbi_top``, with the outputs of both partitions free, proves that each tree station passes every message, credit and acknowledgement on exactly one cycle later and that the stations and the root leave reset in the same cycle, so the rule holds at the root's ports with every count shifted by that cycle. The slice proof assumes that the slice is sent a message only while it has a free credit, counted at its own ports, and ``make proof-slice-sync-ack-cases`` shows the proofs failing without that assumption and on three planted RTL faults. The credit proof below derives that assumption from the root's credit counter.
+The top's one surviving mutant holds the SYNC tracker's ``pending`` at 1, which could only matter if every slice had an acknowledgement counted while no SYNC was outstanding. ``make proof-sync-tracker`` runs SymbiYosys with Yices on ``tlbi_root`` and proves by k-induction, for each slice in turn, that the slice's acknowledgement count never exceeds the SYNCs in the tracker's order queue. Its one assumption is the acknowledgement rule at the root's ports: an acknowledgement from the slice arrives only while more SYNCs have been sent to it since reset than acknowledgements have come back, with both counted in 8 bits. The proof leaves the command buffer's register files out, so that any command sequence is allowed, and holds ``scan_en`` low. All four slices pass, a cover run shows a SYNC completing under the same assumption, and ``make proof-sync-tracker-cases`` shows the proof failing without the assumption and with the reset taken off the root's acknowledgement register.
+
+``make proof-slice-sync-ack`` proves the rule from the slice up to the root's ports in three tasks, each with a cover run.
+
+* ``slice`` runs on ``tlbi_slice`` with every other input and the SRAMs' read data free. The slice's acknowledgements never exceed the SYNC messages it has taken in since reset, and at most 9 are unanswered (8 in the message register and FIFO and one being finished). The task assumes that the slice is sent a message only while it has a free credit, counted at its own ports, which the credit proof below proves from the root's credit counter. It also asserts the slice's side of the credit rule in exactly the form that the credit proof below assumes: a credit leaves the slice only while more messages have reached it than credits have left.
+* ``station`` runs on ``tlbi_top`` with every output of both partitions and the sensor free. It proves that each tree station passes every message, credit and acknowledgement on exactly one cycle later and that the stations and the root leave reset in the same cycle. It assumes nothing but functional mode.
+* ``top`` runs on the same free model of ``tlbi_top``. At each slice's own ports it takes the two results of the ``slice`` task, the rule and the bound of 9, from the slice's first reset edge on. At the root's ports it proves the root proof's assumption for every slice, with the same counts, widths and condition term for term. The induction also proves that the SYNCs not yet answered at the root equal those at the slice plus the SYNC message and the acknowledgement held in the station.
+
+The ``top`` task needs the bound as well as the rule. In one run by hand on the same sources without the bound, the base case passed and the induction step failed, because the free root can then send enough SYNCs to wrap the 8-bit counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - design
+     - result
+     - time
+   * - ``slice``
+     - ``tlbi_slice``
+     - proved
+     - 13 s
+   * - ``cover``
+     - ``tlbi_slice``
+     - an acknowledgement with one SYNC unanswered at step 9, and with 9 unanswered at step 19
+     - 5 s
+   * - ``station``
+     - ``tlbi_top``, all four slices
+     - proved
+     - 5 s
+   * - ``station_cover``
+     - ``tlbi_top``, all four slices
+     - a SYNC message at each slice and an acknowledgement at the root at step 5
+     - 6 s
+   * - ``top``
+     - ``tlbi_top``, all four slices
+     - proved
+     - 6 s
+   * - ``top_cover``
+     - ``tlbi_top``, all four slices
+     - an acknowledgement reaching the root with one SYNC unanswered at step 7, and with 9 unanswered at step 21
+     - 14 s
+
+The ``station`` tasks run with Z3, because Yices 2.7 does not finish that model within minutes, and the others with Yices. The times are from one run of ``make proof-slice-sync-ack PROOF_JOBS=2`` (15 s in all) on the sources of the commit that added the ``top`` task, after commit 11724bb, with the rest of the machine busy. The steps count both clock phases. The proof is run by hand and is not a step of ``make signoff``.
+
+``make proof-slice-sync-ack-cases`` applies each patch in ``tests/cases/slice_sync_ack`` to a copy of the sources in the build folder and runs one task on it. A case passes only when the task fails in its base case with a trace from reset, on the case's own assertion. A failed induction step alone, a time-out or a tool error does not count. The ``station_ack_no_reset`` patch is run on two tasks, so there are eight runs, and all eight fail as they must, in 25 s in all, at steps 1 to 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change to the copy
+     - task and failing assertion
+   * - ``walker_double_ack``
+     - the walker keeps ``sync_pending`` set after it acknowledges
+     - ``slice``, no acknowledgement while a SYNC is pending
+   * - ``fifo_head_flag_stale``
+     - the FIFO's head flags are not reloaded on a pop
+     - ``slice``, head flag equals the stored flag
+   * - ``no_credit_rule``
+     - slice proof without the credit assumption
+     - ``slice``, credits in use at most 8
+   * - ``walker_credit_on_sync``
+     - the walker also returns a credit for every finished SYNC, and the slice proof's first invariant is taken out so that the credit rule itself is seen to fail
+     - ``slice``, credit only for a message received
+   * - ``station_ack_no_reset``
+     - the tree station's acknowledgement register has no reset
+     - ``station``, acknowledgement one cycle late, and ``top``, SYNCs at the root equal those at the slice and in the station
+   * - ``no_slice_rule``
+     - ``top`` without the slice's rule and bound
+     - ``top``, the root proof's assumption
+   * - ``station_ack_twice``
+     - the tree station passes every acknowledgement on in two cycles
+     - ``top``, SYNCs at the root equal those at the slice and in the station
 
 Credit proof
 ------------
@@ -399,9 +471,9 @@ The root's sender keeps a count of 8 credits for each slice. It spends one on ev
 
 On ``tlbi_root`` the count is taken at the root's own ports, in one task for each slice. The only assumption is the slice's side of the rule: a credit for the slice arrives only while more messages have been sent to it than credits returned. The commands, the register files' read data, every SYNC acknowledgement and the other slices' credits stay free, and ``scan_en`` is held low. The induction also proves that the sender's count for the slice, the credit in the return register and the messages not yet credited add up to exactly 8.
 
-On ``tlbi_top`` the count is taken at each slice's own ports, between its tree station and the slice, with every output of both partitions and the sensor free and ``scan_en`` and ``test_mode`` held low. The proof assumes the root's bound at the root's ports, as the root proof gives it, and the slice's side of the rule at the slice's ports. It proves for every slice that the count at the slice never exceeds 8, that the count at the root equals the count at the slice plus the message and the credit held in the station, and that credits reach the root only for messages sent, which is the root proof's assumption. The slice's side of the rule at its own ports follows from the slice proof's first invariant, which equates the messages not yet credited with the message register, the FIFO and the credit register.
+On ``tlbi_top`` the count is taken at each slice's own ports, between its tree station and the slice, with every output of both partitions and the sensor free and ``scan_en`` and ``test_mode`` held low. The proof assumes the root's bound at the root's ports, as the root proof gives it, and the slice's side of the rule at the slice's ports. It proves for every slice that the count at the slice never exceeds 8, that the count at the root equals the count at the slice plus the message and the credit held in the station, and that credits reach the root only for messages sent, which is the root proof's assumption. The slice proof asserts the slice's side of the rule in exactly that form, and the top proof takes it from the slice's first reset edge on, where the slice proof's assertions start.
 
-Each of the three proofs therefore assumes what another proves, and joining them is an argument on paper. It holds because every property is a function of registers in its cycle, so a property can fail only after one that its proof assumes has failed in an earlier cycle, and none can be the first to fail.
+Five proofs are joined to show the top's survivor equivalent: the SYNC tracker proof and the credit proof on ``tlbi_root``, the ``slice`` task on ``tlbi_slice``, and the ``top`` tasks of the acknowledgement and credit proofs on ``tlbi_top``. Every step of both rules across the tree stations is now proved, but each proof assumes what another proves, and joining them is still an argument on paper that no tool checks. The argument runs by induction over cycles. Every port between the partitions and the stations is driven by a register, so each property in a cycle is fixed by the registers in that cycle. The assumptions of the root and slice proofs can be met in every state by holding one input low (an acknowledgement, a credit or a message), so their properties in a cycle need those assumptions only in earlier cycles. The two ``top`` tasks take the root's credit bound and the slice's SYNC bound in the same cycle, but both bounds are proved by a root or slice proof. Every loop of assumptions therefore steps back at least one cycle, and no property can be the first to fail. Both root proofs also take their assumptions before their first reset edge, while the ``top`` tasks prove them only from the first reset edge after the first clock edge. Before that edge the root proofs' counts start from free values and none of their assertions is checked, so only the cycles from that edge on matter. This too is argued, not proved.
 
 .. list-table::
    :header-rows: 1
@@ -413,23 +485,23 @@ Each of the three proofs therefore assumes what another proves, and joining them
    * - ``slice0`` to ``slice3``
      - ``tlbi_root``, one slice each
      - proved
-     - 4 to 7 s each
+     - 4 to 8 s each
    * - ``cover``
      - ``tlbi_root``, slice 0
      - all 8 credits in use at step 33, a credit returned then and a ninth message sent at step 35
-     - 52 s
+     - 60 s
    * - ``top``
      - ``tlbi_top``, all four slices
      - proved
-     - 7 s
+     - 9 s
    * - ``top_cover``
      - ``tlbi_top``, all four slices
      - all 8 credits of every slice in use at step 19
-     - 11 s
+     - 13 s
 
-The times are from one run of ``make proof-root-credit PROOF_JOBS=2`` (52 s in all) on the sources of the commit that added the proof, after commit 11724bb, with the rest of the machine busy. The steps count both clock phases, because the proof runs in multiclock mode. The proof is run by hand and is not a step of ``make signoff``.
+The times are from one run of ``make proof-root-credit PROOF_JOBS=2`` (60 s in all) on the sources of the commit that added the slice's credit assertion and the acknowledgement proof's ``top`` task, after commit 11724bb, with the rest of the machine busy. The steps count both clock phases, because the proof runs in multiclock mode. The proof is run by hand and is not a step of ``make signoff``.
 
-``make proof-root-credit-cases`` applies each patch in ``tests/cases/root_credit`` to a copy of the sources in the build folder and runs one task on it. A case passes only when the task fails in its base case with a trace from reset, on the case's own assertion. A failed induction step alone, a time-out or a tool error does not count. All four cases fail as they must, in 6 s in all, at steps 1 to 21.
+``make proof-root-credit-cases`` applies each patch in ``tests/cases/root_credit`` to a copy of the sources in the build folder and runs one task on it. A case passes only when the task fails in its base case with a trace from reset, on the case's own assertion. A failed induction step alone, a time-out or a tool error does not count. All four cases fail as they must, in 7 s in all, at steps 1 to 21.
 
 .. list-table::
    :header-rows: 1

@@ -189,8 +189,17 @@ module tlbi_top_credit_proof
     end
 
     // Return a credit only for a message received
+    // Take the rule from the slice's own first reset edge on, which is where the slice proof asserts it.
+    logic slice_reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!slice_reset_n[slice]) begin
+        slice_reset_seen <= 1'b1;
+      end
+    end
+
     always_comb begin
-      if (slice_reset_n[slice] & slice_credit[slice]) begin
+      if (slice_reset_seen & slice_reset_n[slice] & slice_credit[slice]) begin
         assume (slice_outstanding + SUM_W'(slice_valid[slice]) != '0);
       end
     end
@@ -202,6 +211,7 @@ module tlbi_top_credit_proof
         assert (slice_reset_n[slice] == root_reset_n);
       end
       assert (!reset_seen | clocked);
+      assert (!reset_seen | slice_reset_seen);
 
       if (reset_seen) begin
         // Every message and credit of the root is at the slice or in its station

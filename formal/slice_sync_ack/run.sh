@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slice SYNC acknowledgement proof with SymbiYosys
+# SYNC acknowledgement proofs with SymbiYosys
 
 set -u -o pipefail
 
@@ -9,7 +9,7 @@ source_dir=${PROOF_SOURCE:-.}
 build=${PROOF_BUILD:-build/proof/slice_sync_ack}
 jobs=${PROOF_JOBS:-4}
 limit=${PROOF_TIME_LIMIT:-600}
-read -r -a tasks <<< "${PROOF_TASKS:-slice cover station station_cover}"
+read -r -a tasks <<< "${PROOF_TASKS:-slice cover station station_cover top top_cover}"
 config=$source_dir/formal/slice_sync_ack/slice_sync_ack.sby
 
 # Check the tools and the configuration

@@ -155,6 +155,11 @@ module tlbi_slice_sync_ack_proof
       assert (write_pointer == read_pointer + count[2:0]);
       assert (empty | (head_sync == stored_sync[read_pointer]));
 
+      // Return a credit only for a message received
+      if (rst_n & tree_credit) begin
+        assert (credits_used + SUM_W'(tree_valid) != '0);
+      end
+
       // Every SYNC received is registered, queued, pending or acknowledged
       assert (!(sync_pending & tree_sync_ack));
       assert (unanswered == SUM_W'(message_valid & message_sync) + queued_syncs

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slice SYNC acknowledgement proof on copies with planted faults
+# SYNC acknowledgement proofs on copies with planted faults
 
 set -u -o pipefail
 
@@ -13,7 +13,11 @@ cases=(
   "walker_double_ack|slice|assert \(!\(sync_pending & tree_sync_ack\)\)|assert \(unanswered == "
   "fifo_head_flag_stale|slice|assert \(empty \| \(head_sync == "
   "no_credit_rule|slice|assert \(credits_used <= "
+  "walker_credit_on_sync|slice|assert \(credits_used \+ SUM_W'\(tree_valid\) != "
   "station_ack_no_reset|station|assert \(root_sync_ack\[slice\] == "
+  "no_slice_rule|top|assert \(unanswered \+ SUM_W'\(sync_sent\) != "
+  "station_ack_no_reset|top|assert \(unanswered == slice_unanswered |assert \(unanswered \+ SUM_W'\(sync_sent\) != "
+  "station_ack_twice|top|assert \(unanswered == slice_unanswered |assert \(unanswered \+ SUM_W'\(sync_sent\) != "
 )
 
 rm -rf "$build"
@@ -25,7 +29,7 @@ for entry in "${cases[@]}"; do
   rest=${entry#*|}
   task=${rest%%|*}
   expected=${rest#*|}
-  copy=$build/$name
+  copy=$build/${name}_$task
 
   # Patch a copy of the proof's sources
   mkdir -p "$copy/tb" "$copy/formal"
@@ -38,17 +42,18 @@ for entry in "${cases[@]}"; do
     continue
   fi
 
-  # Run the case's task, which must fail on the expected assertion
+  # Run the case's task, which must give a counterexample from reset on the expected assertion
   echo "slice sync ack cases: $name ($task)"
   PROOF_SOURCE=$copy PROOF_BUILD=$copy/proof PROOF_TASKS=$task PROOF_TIME_LIMIT=${PROOF_TIME_LIMIT:-600} \
     formal/slice_sync_ack/run.sh > "$copy/run.log" 2>&1
   status=$?
   result=$(grep -oE "^slice sync ack proof: $task [A-Z]+" "$copy/run.log" | awk '{print $6}')
+  trace=$(grep -E -m1 "^  counterexample trace \[basecase\]: " "$copy/run.log")
   seen=$(grep -E -m1 "^  tlbi_[a-z_]+_proof.sv:[0-9]+: ($expected)" "$copy/run.log")
-  if [ "$status" -ne 0 ] && { [ "$result" = FAIL ] || [ "$result" = UNKNOWN ]; } && [ -n "$seen" ]; then
-    echo "slice sync ack cases: $name fails as it must ($result) at ${seen#  }"
+  if [ "$status" -ne 0 ] && [ "$result" = FAIL ] && [ -n "$trace" ] && [ -n "$seen" ]; then
+    echo "slice sync ack cases: $name fails as it must, with a trace from reset, at ${seen#  }"
   else
-    echo "slice sync ack cases: $name did not fail on the expected assertion (exit $status, result '${result:-none}'), see $copy/run.log"
+    echo "slice sync ack cases: $name did not fail from reset on the expected assertion (exit $status, result '${result:-none}'), see $copy/run.log"
     failed=$((failed + 1))
   fi
 done
