@@ -59,7 +59,7 @@ make handoff
 ## Known weaknesses
 
 - The subsystem testbench leaves two root mutants alive, because the subsystem's ports cannot see them: `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slices never read, and the sender's `tree_valid` stuck at 1 is masked by the stations. The root's own bench (`tb/tlbi_root_tb.sv`, an extra bench of the root's sign-off configuration) catches both at the root's ports, so CI's mutant run catches 30 of 30 and 20 of 20. `signoff run --release` counts the subsystem testbench alone, which catches 29 of 30 and 19 of 20.
-- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) is shown to change no port behaviour by proofs, not by a test, so the sign-off command still counts it as a survivor. `make proof-sync-tracker` proves by k-induction on the root that it is equivalent if each slice acknowledges a SYNC at most once, counted at the root's ports. `make proof-slice-sync-ack` proves that rule on the slice at its own ports, and on the top it proves that the tree stations carry the rule to the root's ports in exactly the form that the root proof assumes. The slice proof assumes that the root sends a slice a message only against a free credit. `make proof-root-credit` proves that bound at the root's ports for every slice, assuming only that a slice returns no credit it does not owe, which the slice proof asserts, and proves on the top that the stations carry the bound to each slice's own ports. Every step of both rules across the stations is therefore proved. What still rests on paper is the joining of the five proofs, each of which assumes what another proves. That joining is an argument, given in the specification under "Credit proof", and no tool checks it. The two root proofs also assume their rules in every cycle, while the top's tasks prove them only from the first reset, so the cycles before that reset rest on the root's own reset too. `make proof-slice-sync-ack` came after commit 20ee9b9, and its task on the top's acknowledgements, the slice's credit assertion and `make proof-root-credit` came after the release commit 11724bb. Both targets are run by hand, and neither is a step of `make signoff`.
+- The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) is shown to change no port behaviour by proofs, not by a test, so the sign-off command still counts it as a survivor. `make proof-sync-tracker` proves by k-induction on the root that it is equivalent if each slice acknowledges a SYNC at most once, counted at the root's ports. `make proof-slice-sync-ack` proves that rule on the slice at its own ports, and on the top it proves that the tree stations carry the rule to the root's ports in exactly the form that the root proof assumes. The slice proof assumes that the root sends a slice a message only against a free credit. `make proof-root-credit` proves that bound at the root's ports for every slice, assuming only that a slice returns no credit it does not owe, which the slice proof asserts, and proves on the top that the stations carry the bound to each slice's own ports. Every step of both rules across the stations is therefore proved. What still rests on paper is the joining of the five proofs, each of which assumes what another proves. That joining is an argument, given in the specification under "Credit proof", and no tool checks it. The two root proofs also assume their rules in every cycle, while the top's tasks prove them only from the first reset, so nothing proves the rules in the cycles before that reset. `make proof-slice-sync-ack` came after commit 20ee9b9, and its task on the top's acknowledgements, the slice's credit assertion and `make proof-root-credit` came after the release commit 11724bb. Both targets are run by hand, and neither is a step of `make signoff`.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
 - The slice's worst setup path (+10.0 ps at SS) is also the subsystem's in flat timing, and hold is +4.4 ps in the root and +5.1 ps flat at FF. These margins rest on typical-only SRAM and register-file views.
 - The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's own `clk` registers spread over 55.8 ps at SS, while its port registers stay within 14.7 ps of their mean.
