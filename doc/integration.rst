@@ -6,7 +6,7 @@ The subsystem is delivered as the hardened block ``tlbi_top``, 350.37 x 333.37 u
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release run (run 030) it gathers 44 files of 506 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
+``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release run (run 032) it gathers 44 files of 506 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Every timing model is written from the level's routed netlist and parasitics at 
 Pin order
 ---------
 
-Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 030.
+Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 032.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Clocks and budgets
      - 172.8 to 195.8 ps
      - 22.9 ps
 
-The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 030. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
+The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 032. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
 
 The budgets count from the mean clock arrival of the port registers. The top's port registers stand at most 14.7 ps from that mean at SS (at most 50 ps is allowed), so the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the mean arrival above. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock.
 
@@ -170,7 +170,7 @@ Timing model against flat timing
 
 The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib``, ``tlbi_top_tt.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS, the worst hold slack at FF and both at TT of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing`` and ``make flat-timing-tt``, which write them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS``, ``MODEL_FLAT`` and ``MODEL_FLAT_TT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
-The table gives the result for the views and sign-off outputs of the release run (run 030). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
+The table gives the result for the views and sign-off outputs of the release run (run 032). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
@@ -210,9 +210,9 @@ lookup 3         55 ps                 15 ps                45 ps
 AHB-Lite         45 ps                 5 ps                 25 ps
 ===============  ====================  ===================  ====================
 
-In run 030 the check passes with these bands, and without them it fails in 24 of the 32 comparisons. The command link, for example, has 69.9 ps of setup slack at SS in flat timing, 112.0 ps through the model and 62.0 ps through the model less its 50 ps band.
+In run 032 the check passes with these bands, and without them it fails in 24 of the 32 comparisons. The command link, for example, has 69.9 ps of setup slack at SS in flat timing, 112.0 ps through the model and 62.0 ps through the model less its 50 ps band.
 
-Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 030, flat timing at TT has +160.3 ps of setup slack and +13.4 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
+Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 032, flat timing at TT has +160.3 ps of setup slack and +13.4 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
@@ -235,7 +235,7 @@ AHB-Lite         inputs   281.8       302.6        +20.8        34.2       39.4 
 AHB-Lite         outputs  464.3       444.6        -19.7        95.2       118.1       +22.9
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The model errs in the same directions at TT as at SS and FF. It is 20 to 41 ps optimistic in input setup and 19 to 43 ps pessimistic in output setup. In hold it is up to 24 ps optimistic at the inputs and 22 to 52 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028 and 029, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. With them the check passes in run 030, and without them it fails in 24 of the 32 comparisons at TT.
+The model errs in the same directions at TT as at SS and FF. It is 20 to 41 ps optimistic in input setup and 19 to 43 ps pessimistic in output setup. In hold it is up to 24 ps optimistic at the inputs and 22 to 52 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028 and 029, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. With them the check passes in run 032, and without them it fails in 24 of the 32 comparisons at TT.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
@@ -253,11 +253,11 @@ AHB-Lite         35 ps                 10 ps                35 ps
 Power and layers
 ----------------
 
-The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 030. M8 and M9 carry only power. VDD and VSS bump sites stand on a 40 um pitch for each rail, with a column over each channel between two slices.
+The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 032. M8 and M9 carry only power. VDD and VSS bump sites stand on a 40 um pitch for each rail, with a column over each channel between two slices.
 
 The sensor's VDDA and VSSA use the two bump sites nearest the die's centre and run on their own M9 and M8 stripes, cut out of the core mesh. They must stay on their own bumps and must not be tied to VDD or VSS in the chip. The sensor draws 1.5 mA from VDDA.
 
-The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 030, with the SRAMs at 4 mW and the register files at 2 mW each.
+The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 032, with the SRAMs at 4 mW and the register files at 2 mW each.
 
 .. list-table::
    :header-rows: 1

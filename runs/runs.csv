@@ -53,3 +53,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030,root,20ee9b9,signoff,144.2,0.0,4.4,0,0,3607.3,16787,make signoff --release from a fresh clone; SIGNOFF PASS with lock and record
 030,top,20ee9b9,signoff,29.6,0.0,10.4,0,0,2223.6,15317,make signoff --release from a fresh clone; SIGNOFF FAIL on the power record alone (9.14 mW recorded in run 029); 27 of 28 steps pass; handoff 44 views
 031,top,20ee9b9,signoff,29.6,0.0,10.4,0,0,2223.6,15317,top sign-off on run 030's build with --record; SIGNOFF PASS 29 checks; power record 277.44 mW; goals met
+032,slice,11724bb,signoff,10.0,0.0,4.8,0,0,,25792,release 1.0: make signoff --release from a fresh clone; 28 of 28 steps; SIGNOFF PASS
+032,root,11724bb,signoff,144.2,0.0,4.4,0,0,3607.3,16787,release 1.0: make signoff --release from a fresh clone; SIGNOFF PASS
+032,top,11724bb,signoff,29.6,0.0,10.4,0,0,2223.6,15317,release 1.0: make signoff --release from a fresh clone; SIGNOFF PASS 30 checks; goals met; flat +10.0 / +5.1 ps; handoff 44 views

@@ -4,11 +4,11 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-Every level is signed off at commit 20ee9b9, but release 1.0 is not yet declared. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 030), built every level to GDS, gave SIGNOFF PASS for the slice and the root under the release bars, passed every project check and wrote the hand-off folder. The top's sign-off in that run failed on the record check alone, because `runs/signoff.csv` held a wrong figure for the top's power (9.14 mW, from a record run during which the partitions' reports were being rewritten, against 277.44 mW measured). The top's sign-off on the same build with the record written again (run 031) gives SIGNOFF PASS. A release allows no failed step, so the release run must be repeated from a fresh clone with the corrected record. `signoff/pending` is empty.
+Release 1.0 is commit 11724bb. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 032), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 28 steps with every project check, and wrote the hand-off folder. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure is from the build of run 030 (commit 20ee9b9), the top's sign-off from run 031 on that build, unless its row names another source.
+Every figure is from the release run, run 032 (commit 11724bb), unless its row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,11 +41,11 @@ Figures that rest on the SRAM and register-file views are estimates, because tho
 
 | level | state | verdict |
 |---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS with the release bars (run 030) |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS with the release bars (run 030) |
-| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF FAIL on the power record alone (run 030); SIGNOFF PASS with both outline goals when the record is written again (run 031) |
+| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS with the release bars (run 032) |
+| `tlbi_root` | routed, GDS | SIGNOFF PASS with the release bars (run 032) |
+| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS with the release bars and both outline goals (run 032) |
 
-The candidate for release 1.0 is commit 20ee9b9 with the top's power record corrected. It differs from run 028's design in one RTL change after freeze. The skid stages of the top no longer enable their data registers from the input's valid, which flat timing of run 028 showed as the worst setup path (+5.1 ps from `cmd_valid`). The top was rebuilt on the same partitions (run 029), and its command link now has +69.9 ps flat. Run 030 also ran every step added to `make signoff` since run 028: flat timing at TT, the top model check at SS, TT and FF with its cases, the SYNC tracker proof and its cases, the late-synchronizer and root-bench bad RTL copies, and `make handoff` with its cases, all of which passed. `signoff/pending` has no row, and there is no testbench pending list. What stays open is the release run itself and the known weaknesses below.
+Release 1.0 is commit 11724bb, signed off by run 032 in 2 hours 53 minutes with no step run by hand afterwards. Its design is that of commit 20ee9b9, whose release run (run 030) failed on the top's power record alone, because that record had been written while the partitions' reports were being rewritten. The record was written again (run 031), and run 032 repeats run 030 figure for figure. Since run 028 the design has one RTL change after freeze: the skid stages of the top no longer enable their data registers from the input's valid, which flat timing of run 028 showed as the worst setup path (+5.1 ps from `cmd_valid`), and the command link now has +69.9 ps flat. `signoff/pending` has no row, and there is no testbench pending list. What stays open is listed under the known weaknesses below. Commits after 11724bb add the run record and proofs that are run by hand (`make proof-root-credit` and a task of `make proof-slice-sync-ack`), and change no RTL, constraint or flow script.
 
 To rebuild the release and its hand-off views from a clean checkout:
 
