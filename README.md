@@ -105,7 +105,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest; it fails on a missing or empty view, and `make handoff-cases` gives it bad inputs |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (11 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9 and a3df881.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881 and c8f7a7e, the last in 9.5 minutes with an empty HOME.
 
 ## Documents
 
