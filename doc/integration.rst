@@ -8,6 +8,10 @@ Hand-off views
 
 ``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release run (run 032) it gathers 44 files of 506 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
 
+Each line of the manifest gives a view's size, its SHA-256 digest and its path. ``scripts/view_digest.py`` computes the digest, and for a GDS file it zeroes the dates of the BGNLIB and BGNSTR records first, so that two writes of the same layout give the same digest. You can run it on any view to check a copy.
+
+Release 1.1 must leave the slice and the top's pins as release 1.0 delivered them. ``make handoff`` therefore compares the collected slice GDS, LEF, Liberty at ss, tt and ff and netlist with the digests in ``views/release_1.0/tlbi_slice.digests``, and the top's pin table with ``views/release_1.0/tlbi_top_pins.txt``. It prints one line for each of these seven views, either "same as release 1.0" or what differs (for the pin table, the buses whose edge, layer or x positions changed), and it fails when any differs or when a reference is missing. Both reference files come from run 032's build of commit 11724bb and are written again by ``make release-reference RELEASE_BUILD=FOLDER``. The bad inputs of ``make handoff-cases`` include a slice Liberty file that differs from release 1.0, a top pin moved by 1 um and a missing digest file.
+
 .. list-table::
    :header-rows: 1
 

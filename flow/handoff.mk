@@ -15,8 +15,8 @@ handoff_sdc = rm -f $(CURDIR)/$(HANDOFF_WORK)/$(1)/$(1)_$(3).sdc && \
   VIEW_DIR=$(CURDIR)/$(HANDOFF_WORK)/$(1) VIEW_MODE=$(3) run
 
 # Collect every view from the views folders (make slice-views root-views top-views pin-order) and fail on
-# any that is missing or empty
-.PHONY: handoff handoff-cases
+# any that is missing or empty, or where the slice's views or the top's pin table differ from release 1.0
+.PHONY: handoff handoff-cases release-reference
 handoff:
 	$(call handoff_sdc,tlbi_slice,slice,func)
 	$(call handoff_sdc,tlbi_slice,slice,shift)
@@ -24,6 +24,19 @@ handoff:
 	$(call handoff_sdc,tlbi_root,root,shift)
 	HANDOFF_OUT=$(HANDOFF) HANDOFF_VIEWS=$(VIEW_BUILD) HANDOFF_SDC=$(HANDOFF_WORK) HANDOFF_SENSOR=views scripts/handoff.sh
 
-# Copies of the views with one missing or empty, each of which must fail
+# Copies of the views with one missing, empty or unlike release 1.0, each of which must fail
+HANDOFF_VIEWS ?= $(VIEW_BUILD)
+HANDOFF_SDC ?= $(HANDOFF_WORK)
+HANDOFF_CASES_OUT ?= build/handoff_cases
 handoff-cases:
-	HANDOFF_VIEWS=$(VIEW_BUILD) HANDOFF_SDC=$(HANDOFF_WORK) HANDOFF_SENSOR=views tests/cases/handoff/run.sh
+	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SENSOR=views HANDOFF_CASES_OUT=$(HANDOFF_CASES_OUT) \
+	  tests/cases/handoff/run.sh
+
+# Write release 1.0's slice digests and top pin table into views/release_1.0 from that release's build
+# folder (make release-reference RELEASE_BUILD=FOLDER)
+RELEASE ?= 1.0
+RELEASE_RUN ?= 032
+RELEASE_COMMIT ?= 11724bb
+release-reference:
+	RELEASE_BUILD=$(RELEASE_BUILD) RELEASE=$(RELEASE) RELEASE_RUN=$(RELEASE_RUN) RELEASE_COMMIT=$(RELEASE_COMMIT) \
+	  scripts/release_reference.sh

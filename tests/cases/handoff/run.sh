@@ -9,6 +9,7 @@ build=${HANDOFF_CASES_OUT:-build/handoff_cases}
 views=${HANDOFF_VIEWS:-build/views}
 written=${HANDOFF_SDC:-build/handoff_work}
 sensor=${HANDOFF_SENSOR:-views}
+reference=${HANDOFF_REFERENCE:-views/release_1.0}
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -17,7 +18,7 @@ say() {
 }
 
 # Check the good inputs before any case is made from them
-for folder in "$views" "$written" "$sensor"; do
+for folder in "$views" "$written" "$sensor" "$reference"; do
   if [ ! -d "$folder" ]; then
     say "the good input $folder is missing, so no case can be made"
     say FAIL
@@ -28,10 +29,11 @@ done
 # Copy the good inputs into a case's folder as links, so that one view can be removed or emptied alone
 copy_inputs() {
   local folder=$1
-  mkdir -p "$folder/views" "$folder/written" "$folder/sensor"
+  mkdir -p "$folder/views" "$folder/written" "$folder/sensor" "$folder/reference"
   cp -rs "$(readlink -f "$views")/." "$folder/views/"
   cp -rs "$(readlink -f "$written")/." "$folder/written/"
   cp -rs "$(readlink -f "$sensor")/." "$folder/sensor/"
+  cp -rs "$(readlink -f "$reference")/." "$folder/reference/"
 }
 
 # Replace a linked view with an empty file
@@ -42,11 +44,31 @@ empty_view() {
   : > "$file"
 }
 
+# Replace a linked view with an edited copy, which must differ from it
+edit_view() {
+  local file=$1 expression=$2 source
+  [ -L "$file" ] || return 1
+  source=$(readlink -f "$file")
+  rm "$file"
+  sed -e "$expression" "$source" > "$file" || return 1
+  ! cmp -s "$source" "$file"
+}
+
+# Move a one-bit bus by 1 um along its edge in a linked pin table
+move_pin() {
+  local file=$1 bus=$2 x moved
+  x=$(awk -v bus="$bus" '$1 == bus && $2 == 1 { print $5 }' "$file")
+  [ -n "$x" ] || return 1
+  moved=$(awk -v x="$x" 'BEGIN { printf "%.2f", x + 1 }')
+  edit_view "$file" "/^$bus /s/$x/$moved/g"
+}
+
 # Make each case's inputs, and the message by which it must fail
 prepare() {
   local name=$1 folder=$build/$1
   copy_inputs "$folder"
   export HANDOFF_VIEWS=$folder/views HANDOFF_SDC=$folder/written HANDOFF_SENSOR=$folder/sensor HANDOFF_OUT=$folder/out
+  export HANDOFF_REFERENCE=$folder/reference
   case $name in
     missing_liberty)
       rm "$folder/views/tlbi_root/tlbi_root_tt.lib" || return 1
@@ -64,6 +86,19 @@ prepare() {
       rm "$folder/sensor/thermal_droop_sensor.v" || return 1
       expected="failed: missing $folder/sensor/thermal_droop_sensor.v"
       ;;
+    changed_slice_liberty)
+      edit_view "$folder/views/tlbi_slice/tlbi_slice_ss.lib" \
+        '0,/capacitance : [0-9]/s/capacitance : \([0-9]\)/capacitance : 1\1/' || return 1
+      expected="failed: tlbi_slice/tlbi_slice_ss.lib differs from release 1.0"
+      ;;
+    moved_top_pin)
+      move_pin "$folder/views/tlbi_top/tlbi_top_pins.txt" lookup1_req_valid || return 1
+      expected="failed: tlbi_top/tlbi_top_pins.txt differs from release 1.0 in lookup1_req_valid"
+      ;;
+    missing_release_digests)
+      rm "$folder/reference/tlbi_slice.digests" || return 1
+      expected="failed: missing $folder/reference/tlbi_slice.digests"
+      ;;
   esac
   echo "$expected" > "$folder/expected.txt"
 }
@@ -71,9 +106,10 @@ prepare() {
 # Run the good inputs first, because a case must not fail only with a message that they give too.
 # Each run's copied views are removed after it, to keep the disk free.
 say "good inputs: started"
-HANDOFF_VIEWS=$views HANDOFF_SDC=$written HANDOFF_SENSOR=$sensor HANDOFF_OUT=$build/good/out scripts/handoff.sh \
-  > "$build/good.log" 2>&1
+HANDOFF_VIEWS=$views HANDOFF_SDC=$written HANDOFF_SENSOR=$sensor HANDOFF_REFERENCE=$reference \
+  HANDOFF_OUT=$build/good/out scripts/handoff.sh > "$build/good.log" 2>&1
 rm -rf "$build/good/out"
+say "good inputs: $(grep -c ': same as release 1.0$' "$build/good.log") views the same as release 1.0"
 say "good inputs, for reference: $(tail -n 1 "$build/good.log")"
 
 # Run one case and keep its verdict
@@ -102,7 +138,8 @@ run_case() {
   say "$name: $(cat "$folder/verdict.txt")"
 }
 
-names="missing_liberty empty_abstract empty_shift_constraints missing_sensor_model"
+names="missing_liberty empty_abstract empty_shift_constraints missing_sensor_model changed_slice_liberty moved_top_pin
+  missing_release_digests"
 for name in $names; do
   say "$name: started"
   run_case "$name"

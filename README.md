@@ -102,7 +102,8 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above but `make proof-slice-sync-ack` and `make proof-root-credit`, and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
 | `make top-area` | the table of the top's area by floorplan region, measured on its final database |
-| `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest; it fails on a missing or empty view, and `make handoff-cases` gives it bad inputs |
+| `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest of sizes and digests; it fails on a missing or empty view and when the slice's views or the top's pin table differ from release 1.0, and `make handoff-cases` gives it bad inputs |
+| `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
 | `make ci` | what CI runs |
 
 The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881 and c8f7a7e, the last in 9.5 minutes with an empty HOME.
