@@ -132,8 +132,8 @@ foreach inst $macros {
     if {"north" ni $flush} {
       fail "macro $name is not flush with the north core edge"
     }
-    if {$facing_centre} {
-      fail "macro $name ($orientation) faces its partner instead of the logic"
+    if {!$facing_centre} {
+      fail "macro $name ($orientation) has its pins away from the corridor between the halves"
     }
   }
   puts "macro $name $orientation at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}], flush $flush, pins $pins"
@@ -157,11 +157,16 @@ if {$design eq "tlbi_slice"} {
   }
 }
 
-# Root: the two halves side by side
+# Root: the two halves on either side of the core's middle, at equal distance from it
 if {$design eq "tlbi_root" && [llength $macros] == 2} {
   lassign [lmap inst $macros {$inst getBBox}] first second
-  if {[$first xMax] != [$second xMin] && [$second xMax] != [$first xMin]} {
-    fail "the two register files do not stand side by side"
+  set west_gap [expr {$centre_x - min([$first xMax], [$second xMax])}]
+  set east_gap [expr {max([$first xMin], [$second xMin]) - $centre_x}]
+  if {$west_gap <= 0 || $east_gap <= 0 || abs($west_gap - $east_gap) > round(0.1 * $dbu)} {
+    fail [format "the register files stand %.2f and %.2f um west and east of the core's middle" \
+      [expr {$west_gap / double($dbu)}] [expr {$east_gap / double($dbu)}]]
+  } else {
+    puts [format "ok: register files on either side of a %.2f um corridor" [expr {($west_gap + $east_gap) / double($dbu)}]]
   }
 }
 

@@ -11,9 +11,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tlbi_root_flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# Floorplan: core at 54% of cells, taps and macros, 1.08 um margin
-export DIE_AREA = 0 0 128.952 57.51
-export CORE_AREA = 1.08 1.08 127.872 56.43
+# Floorplan: core at 54% of cells, taps and macros, 1.08 um margin. The core spans slice 1 and slice 2
+# with the spine between them, 3,556 sites wide and 135 rows high.
+export DIE_AREA = 0 0 194.184 38.61
+export CORE_AREA = 1.08 1.08 193.104 37.53
 
 # The root's cells fill 60% of the area beside its register files, twice the slice's share.
 # Its tree is built from smaller buffers than the BUFx24 that the tree builder picks alone,

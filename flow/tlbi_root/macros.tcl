@@ -17,11 +17,15 @@ if {[dict size $halves] != 2} {
 set low [dict get $halves low]
 set high [dict get $halves high]
 
-# Place them back to back at the middle of the north edge, flush with the core, pins facing out.
-# The pins are on the macro's west edge, so the high half is mirrored to face east.
+# Stand them upright against the north edge on either side of a corridor under the command pins, pins
+# facing into it. The corridor holds the input registers, the converter and the sender, so commands run
+# from the north pins through the buffer to the tree bus at the middle of the south edge. The queues fill
+# the core on both sides. The macro's pins are on its west edge, so the low half is mirrored to face east.
 source $::env(COMMON_DIR)/macros.tcl
+set corridor [expr {round(44.0 * $dbu)}]
 set width [[$low getMaster] getWidth]
 set height [[$low getMaster] getHeight]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-place_inside $low [expr {$middle - $width}] [expr {[$core yMax] - $height}] R0
-place_inside $high $middle [expr {[$core yMax] - $height}] MY
+set top [expr {[$core yMax] - $height}]
+place_inside $low [expr {$middle - $corridor / 2 - $width}] $top MY
+place_inside $high [expr {$middle + $corridor / 2}] $top R0
