@@ -185,7 +185,7 @@ The message protocol and the slice pipeline are model-checked in Murphi (``make 
 Floorplan
 ---------
 
-North is up. The four slices stand in a row along the south edge, all in R0, with their lookup pins on their south edges right above the matching subsystem pins. The space between slice 1 and slice 2 is the sensor's spine, which holds the sensor at the die's centre, its readout and part of the top's logic. It is not a channel between partitions. The root stands in the north band above slices 1 and 2, with the command and fill stages, the AHB-Lite block on the west and a station above each slice. The tree and fill buses run east and west in that band and enter each slice on its north edge, clear of the sensor's keep-out.
+North is up. The four slices stand in a row along the south edge, all in R0, with their lookup pins on their south edges right above the matching subsystem pins. The space between slice 1 and slice 2 is the sensor's spine, which holds the sensor at the die's centre, its readout and the tree and fill stations of slices 1 and 2 above it. It is not a channel between partitions. The root stands in the north band over slices 1 and 2 and the spine, with an 11.8 um gap below it and an 8.2 um strip above it. The command stage is placed in the strip under the command pins, and the AHB-Lite block, the fill stage and the stations of slices 0 and 3 beside the root. The tree and fill buses reach each slice's north edge through the gap, clear of the sensor's keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +197,40 @@ North is up. The four slices stand in a row along the south edge, all in R0, wit
      - (cells 3,329.5 + taps 70.4 + macros 5,617.9 um2) / 54%, at the planned 65:235
      - 67.93 x 245.70 um
    * - root core
-     - (cells 3,201.7 + taps 32.9 + macros 561.8 um2) / 54%, at the planned 110:48
-     - 126.79 x 55.35 um
+     - the root's 7,017.9 um2 core of release 1.0 (cells 3,201.7 + taps 32.9 + macros 561.8 um2 at 54%), spread over 3,556 sites (192.02 um, the span from slice 1's west edge to slice 2's east edge less the 1.08 um margins) and rounded down to 135 rows
+     - 192.02 x 36.45 um
+   * - root
+     - core and a 1.08 um margin on each side
+     - 194.18 x 38.61 um
    * - die width
      - 2 x 2 edge + 4 x 70.09 slice + 2 x 6 channel + 54 spine (40 sensor, 2 x 5 halo, 2 x 2 margin)
      - 350.37 um
    * - die height
-     - 8 south band + 247.86 slice + 11.8 gap + 57.51 root + 8.2 north strip for the command stage
-     - 333.37 um
+     - 8 south band + 247.86 slice + 11.8 gap + 38.61 root + 8.2 north strip for the command stage
+     - 314.47 um
 
-The outline is 1.05:1. It is set by the partitions at 54%, the channels and the spine, not by the top's own logic, as the top's area below shows. In each slice the SRAMs stand in two columns of four along the west and east edges with their pins facing the logic between them (the west column is mirrored), with the tag arrays nearest the walker and the valid-bit flops. The root's two register files stand side by side at its north edge.
+The outline is 1.11:1 and 110,180.2 um2. It is set by the partitions at 54%, the channels, the spine and the two bands around the root, not by the top's own logic, as the top's area below shows. The gap keeps the 11.8 um with which release 1.0 routed, because a 6 um gap lies inside the partitions' 5 um row halo and holds no repeater. The strip keeps its 8.2 um, because without rows under the north pins the command stage would land beside the root, 78 to 120 um from its pins. Release 1.0 had a root of 128.95 x 57.51 um in the plan's 110:48 shape and a die 333.37 um high (116,802.2 um2).
+
+In each slice the SRAMs stand in two columns of four along the west and east edges with their pins facing the logic between them (the west column is mirrored), with the tag arrays nearest the walker and the valid-bit flops. The root's two register files stand upright against its north edge on either side of a 44 um corridor under the command pins, with their pins facing into it (the low half, on the west, is mirrored). The corridor holds the command registers, the converter and the sender, so that a command runs from the north pins through the buffer to the tree bus at the middle of the south edge, and the four queues fill the core on both sides. The root's pins are placed to the top's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root pins
+     - edge and place
+     - reason
+   * - ``cmd_*``, ``cmd_done_*``, ``clk``, ``rst_n``, ``scan_*``
+     - north, centred
+     - right under the subsystem's command pins and the command stage in the strip
+   * - ``status_*``
+     - north, west end
+     - toward the register block beside the root. On the south edge they crowded the gap's west mouth at global route
+   * - ``tree_valid``, ``tree_slice``, ``tree_data``, and the credits and acknowledgements of slices 1 and 2
+     - south, centred
+     - toward the stations of slices 1 and 2 in the spine below
+   * - credit and acknowledgement of slice 0, of slice 3
+     - south, west end, east end
+     - toward the stations of slices 0 and 3 beside the root
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, and the first 10 um of every 30 um of M7 is a routing blockage over the whole die, which keeps a third of the M7 tracks free for the chip mesh in bands wide enough for its buses. M8 and M9 carry only power. The sensor has a 5 um placement halo and an M1 to M4 routing blockage over its body.
 
@@ -322,7 +346,7 @@ For a later, smaller outline, note that every um taken off the root's height tak
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 and M6 straps and a grid over each SRAM's M4 supply pins. The top adds M7 straps that join the partitions' M6 pins and an M8 and M9 mesh. VDD and VSS bumps stand on a 40 um pitch for each rail, with a column over each channel, where two SRAM columns stand back to back. Each bump is modelled by the crossings of its rail's M9 and M8 straps under its 16 um pad, because a single source point overstates the drop. VDDA and VSSA take the two bump sites nearest the sensor and run on their own M9 columns and M8 rows to its M6 rails. The core straps are cut around them, so that they stay separate in LVS.
+Partitions have M1 and M2 rails, M5 and M6 straps and a grid over each SRAM's M4 supply pins. The top adds M7 straps that join the partitions' M6 pins and an M8 and M9 mesh. VDD and VSS bumps stand on a 40 um pitch for each rail, with a column over each channel, where two SRAM columns stand back to back. The bump sites form a lattice fixed to the die's south-west corner, columns 35.184 um and rows 16.685 um from it, 40 um apart in x and 20 um in y, with VDD where the column and row indices add up to an even number and VSS elsewhere. Release 1.0 put the same lattice on its die, so a smaller die in height moves none of the bumps that remain on it. Each bump is modelled by the crossings of its rail's M9 and M8 straps under its 16 um pad, because a single source point overstates the drop. VDDA and VSSA take the two sites of the lattice row nearest the sensor's centre, 20 um either side of the die's centre line, each on a site of its own digital twin (VDDA at 155.184, 156.685 um and VSSA at 195.184, 156.685 um). From there they run on their own M9 columns and M8 rows, three rows of each net interleaved over the pad and the sensor's upper half, and on M7 columns down to its M6 rails. The core straps are cut around them, so that they stay separate in LVS. In release 1.0 the analog pads stood one row higher, at 176.685 um, with VSSA on the west site.
 
 The 2% static drop is shared between the levels, because their drops add: 1.5% for the top grid and 0.5% inside each partition. IR analysis uses 4 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_128x64``.
 

@@ -28,30 +28,40 @@ proc strap_boxes {net layer} {
   return $boxes
 }
 
-# Bump sites: each rail on a 40 um pitch, columns 20 um either side of the die's centre line and rows 10 um
-# either side of its middle, the rails alternating. The analog rails take the two upper sites nearest the sensor.
+# Bump sites: a lattice fixed to the die's south-west corner, 40 um apart in x and 20 um in y, with the rails
+# alternating, so that the chip's bumps stay where release 1.0 put them whatever the die's height. The analog
+# rails take the two sites of the row nearest the sensor's centre on either side of the die's centre line,
+# each the site of its own digital twin.
+set lattice_x 35.184
+set lattice_y 16.685
 set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set centre_x [expr {$die_width / 2.0}]
+set sensor [$block findInst u_sensor]
+if {$sensor eq "NULL"} {
+  utl::error FLW 9803 "Instance u_sensor not found"
+}
+set sensor_box [$sensor getBBox]
+set sensor_y [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2.0 / $dbu}]
+set analog_row [expr {round(($sensor_y - $lattice_y) / 20.0)}]
 set sites {}
-for {set column -20} {$column < 20} {incr column} {
-  set x [expr {$centre_x + 20.0 * (2 * $column + 1)}]
-  if {$x < 0 || $x > [$die xMax] / double($dbu)} {
-    continue
-  }
-  for {set row -20} {$row < 20} {incr row} {
-    set y [expr {$centre_y + 10.0 * (2 * $row + 1)}]
-    if {$y < 0 || $y > [$die yMax] / double($dbu)} {
-      continue
-    }
+for {set column 0} {$lattice_x + 40.0 * $column <= $die_width} {incr column} {
+  set x [expr {$lattice_x + 40.0 * $column}]
+  for {set row 0} {$lattice_y + 20.0 * $row <= $die_height} {incr row} {
+    set y [expr {$lattice_y + 20.0 * $row}]
     set rail [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    if {$row == 0 && $column == -1} {
-      set rail VSSA
-    } elseif {$row == 0 && $column == 0} {
-      set rail VDDA
+    if {$row == $analog_row && abs($x - $centre_x) < 20.5} {
+      set rail ${rail}A
     }
     dict lappend sites $rail [list $x $y]
   }
+}
+foreach rail {VDDA VSSA} {
+  if {![dict exists $sites $rail] || [llength [dict get $sites $rail]] != 1} {
+    utl::error FLW 9804 "Expected one $rail site in the row at [expr {$lattice_y + 20.0 * $analog_row}] um"
+  }
+  puts "$rail pad at [dict get $sites $rail]"
 }
 
 # Feed each rail at the crossings of its M9 and M8 straps under each of its pads

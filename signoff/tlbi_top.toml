@@ -18,6 +18,11 @@ sdc = ["constraints/tlbi_top_func.sdc", "constraints/tlbi_top_crossings.sdc"]
 name = "shift"
 sdc = ["constraints/tlbi_top_shift.sdc", "constraints/tlbi_top_crossings.sdc"]
 
+# Release 1.1 outline: the root in a wide, low shape over slices 1 and 2 makes the north band 58.7 um high
+[[goal]]
+figure = "die_area_um2"
+max = 110500
+
 # Partitions, placed as hardened blocks, with the final views that each partition's flow writes from its
 # routed database. An earlier view of a partition can stand in: -D slice_views=build/abstracts -D root_views=build/abstracts
 [vars]

@@ -48,8 +48,9 @@ set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
 set step [expr {60 * $dbu}]
 
 # Routes through the top's rows, one um past the partitions' 5 um row halo: the strip north of the root, a
-# corridor down each side of it, and the row just north of the slices. The band between the slices and the
-# root has no rows.
+# corridor down each side of it, and the gap's rows just north of the slices, along which each branch runs
+# to its slice's clock pin. The root covers the pins of slices 1 and 2, and an unbuffered wire from the
+# corridor to them slowed their clock edges to 167 ps at global route.
 set root_box [[$block findInst u_root] getBBox]
 set slice_top [[[$block findInst u_slice0] getBBox] yMax]
 set margin [expr {6 * $dbu}]
@@ -74,8 +75,7 @@ foreach entry $::partition_clock_pins {
     lappend points [list $pin_x $strip_y]
   } else {
     set corridor [expr {$pin_x < ([$root_box xMin] + [$root_box xMax]) / 2 ? $west_x : $east_x}]
-    set end_x [expr {$pin_x < $west_x || $pin_x > $east_x ? $pin_x : $corridor}]
-    lappend points [list $corridor $strip_y] [list $corridor $gap_y] [list $end_x $gap_y]
+    lappend points [list $corridor $strip_y] [list $corridor $gap_y] [list $pin_x $gap_y]
   }
   add_clock_branch [$inst getName]_clock $repeater $trunk_net $sink $points $step
 }

@@ -51,8 +51,8 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
 # Floorplan
 # The outline is derived in floorplan.tcl from the partitions' sizes, which checks these figures.
-export DIE_AREA = 0 0 350.368 333.37
-export CORE_AREA = 1.08 1.08 349.288 332.29
+export DIE_AREA = 0 0 350.368 314.47
+export CORE_AREA = 1.08 1.08 349.288 313.39
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/analog.tcl
@@ -72,7 +72,10 @@ export HOLD_SLACK_MARGIN = 10
 # is repaired only after the tree, with the port budgets counted from the registers' mean arrival.
 # The tree builder's dummy loads are left out: they sat up to 99 um from their leaf's registers and slowed
 # its edges to 69 ps, and the leaves are balanced afterwards anyway.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# The root now covers the north pins of slices 1 and 2, so clock nets from the strip and the clock pin reach
+# the rest of the top across it on M7 alone, and the tree's double-spacing rule took two of the few M7 tracks
+# between the mesh bands for each of its upper nets. The trees are built without those rules.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 export PRE_CTS_TCL = $(TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,10 +13,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA}
 
 # Keep the sensor's analog supply clear of the core grid. Its VDDA and VSSA pins are M6 rails across its
-# upper half, and they take the two bump sites 10 um above its middle on its east and west edges. They run on
-# M9 columns under those pads, M8 rows through them and M7 columns down to the pins. The core straps are cut
-# around these stripes and off the sensor's M5 and M6 here, and analog.tcl draws the analog grid into the
-# gaps once the core grid is built.
+# upper half. They take the two bump sites of the lattice row nearest its centre, 20 um either side of the
+# die's centre line, and run on M9 columns under those pads, M8 rows through them and M7 columns down to the
+# pins. The core straps are cut around these stripes and off the sensor's M5 and M6 here, and analog.tcl
+# draws the analog grid into the gaps once the core grid is built.
 set sensor [$block findInst u_sensor]
 if {$sensor eq "NULL"} {
   utl::error FLW 9901 "Instance u_sensor not found"
@@ -31,19 +31,33 @@ set sensor_height [expr {double([$sensor_box getDY]) / $dbu}]
 # chip mesh, and of the core M7 pair 19 um into the period that serves the sensor's digital rails
 set column_x [expr {$sensor_x + fmod(11.5 - fmod($sensor_x, 15.0) + 15.0, 15.0)}]
 
+# Bump lattice, as scripts/ir_estimate.tcl lays it: fixed to the die's south-west corner, 40 um by 20 um,
+# VDD where column and row add up to an even number. Each analog pad takes the site of its digital twin, so
+# the pad of the west site decides which side each analog net is on.
+set lattice_x 35.184
+set lattice_y 16.685
+set analog_row [expr {round(($sensor_y + $sensor_height / 2.0 - $lattice_y) / 20.0)}]
+set pad_row [expr {$lattice_y + 20.0 * $analog_row - $sensor_y}]
+set west_column [expr {round(($sensor_x + $sensor_width / 2.0 - 20.0 - $lattice_x) / 40.0)}]
+if {($west_column + $analog_row) % 2 == 0} {
+  lassign {VDDA VSSA} west_net east_net
+} else {
+  lassign {VSSA VDDA} west_net east_net
+}
+utl::info FLW 9904 [format "Analog pads %.3f um above the sensor's south edge, %s west and %s east" \
+  $pad_row $west_net $east_net]
+
 # Analog stripes relative to the sensor: layer, net, width, offset of the first, pitch, count. Each pad
-# covers two M9 columns and two M8 rows of its own net. A third M8 row of each net over the sensor's upper
-# half, where its analog rails lie, took VSSA from 1.57% to 1.02% on the IR estimate. The lower half keeps
-# the core M8 rows that feed the digital rails.
-set pad_row [expr {$sensor_height / 2.0 + 10.0}]
+# covers two M9 columns and two M8 rows of its own net, and a third M8 row of each net lies above the pad,
+# over the sensor's upper half where the analog rails are.
 set sensor_columns [expr {int(($sensor_width - ($column_x - $sensor_x)) / 15.0) + 1}]
 set ::analog_stripes [list \
   M7 VSSA 0.544 [expr {$column_x - $sensor_x}] 15.0 $sensor_columns \
   M7 VDDA 0.544 [expr {$column_x - $sensor_x + 2.0}] 15.0 $sensor_columns \
   M8 VSSA 1.6 [expr {$pad_row - 7.6}] 8.0 3 \
-  M8 VDDA 1.6 [expr {$pad_row - 11.6}] 8.0 3 \
-  M9 VSSA 1.6 0.4 4.0 2 \
-  M9 VDDA 1.6 [expr {$sensor_width - 6.0}] 4.0 2]
+  M8 VDDA 1.6 [expr {$pad_row - 3.6}] 8.0 3 \
+  M9 $west_net 1.6 0.4 4.0 2 \
+  M9 $east_net 1.6 [expr {$sensor_width - 6.0}] 4.0 2]
 
 # Keep-outs: the sensor's own M5 and M6, and every analog stripe with room for the wide-metal spacing of
 # M8 and M9 and for pdngen's snapping of the stripes
