@@ -163,7 +163,7 @@ from = ["u_crossing_clk/u_status/snapshot*"]
 reason = "status snapshot, held until its acknowledgement has crossed into hclk"
 
 # Bumps: VDD and VSS on a 40 um pitch for each rail, each modelled by the crossings of its rail's M9 and M8
-# straps under its 16 um pad; VDDA and VSSA on the two sites above the sensor's middle. Written by
+# straps under its 16 um pad; VDDA and VSSA on the two sites of the lattice row nearest the sensor. Written by
 # scripts/ir_estimate.tcl from the grid as built.
 [power]
 sources.VDD = [
@@ -182,7 +182,6 @@ sources.VDD = [
   ["M9", 69.480, 192.680], ["M9", 69.480, 198.280], ["M9", 69.480, 203.880], ["M9", 75.080, 192.680], ["M9", 75.080, 198.280], ["M9", 75.080, 203.880], ["M9", 80.680, 192.680], ["M9", 80.680, 198.280], ["M9", 80.680, 203.880],
   ["M9", 69.480, 231.880], ["M9", 69.480, 237.480], ["M9", 69.480, 243.080], ["M9", 75.080, 231.880], ["M9", 75.080, 237.480], ["M9", 75.080, 243.080], ["M9", 80.680, 231.880], ["M9", 80.680, 237.480], ["M9", 80.680, 243.080],
   ["M9", 69.480, 271.080], ["M9", 69.480, 276.680], ["M9", 69.480, 282.280], ["M9", 75.080, 271.080], ["M9", 75.080, 276.680], ["M9", 75.080, 282.280], ["M9", 80.680, 271.080], ["M9", 80.680, 276.680], ["M9", 80.680, 282.280],
-  ["M9", 69.480, 310.280], ["M9", 69.480, 315.880], ["M9", 69.480, 321.480], ["M9", 75.080, 310.280], ["M9", 75.080, 315.880], ["M9", 75.080, 321.480], ["M9", 80.680, 310.280], ["M9", 80.680, 315.880], ["M9", 80.680, 321.480],
   ["M9", 108.680, 13.480], ["M9", 108.680, 19.080], ["M9", 108.680, 24.680], ["M9", 114.280, 13.480], ["M9", 114.280, 19.080], ["M9", 114.280, 24.680], ["M9", 119.880, 13.480], ["M9", 119.880, 19.080], ["M9", 119.880, 24.680],
   ["M9", 108.680, 52.680], ["M9", 108.680, 58.280], ["M9", 108.680, 63.880], ["M9", 114.280, 52.680], ["M9", 114.280, 58.280], ["M9", 114.280, 63.880], ["M9", 119.880, 52.680], ["M9", 119.880, 58.280], ["M9", 119.880, 63.880],
   ["M9", 108.680, 103.080], ["M9", 108.680, 91.880], ["M9", 108.680, 97.480], ["M9", 114.280, 103.080], ["M9", 114.280, 91.880], ["M9", 114.280, 97.480], ["M9", 119.880, 103.080], ["M9", 119.880, 91.880], ["M9", 119.880, 97.480],
@@ -194,15 +193,14 @@ sources.VDD = [
   ["M9", 147.880, 30.280], ["M9", 147.880, 35.880], ["M9", 147.880, 41.480], ["M9", 153.480, 30.280], ["M9", 153.480, 35.880], ["M9", 153.480, 41.480], ["M9", 159.080, 30.280], ["M9", 159.080, 35.880], ["M9", 159.080, 41.480],
   ["M9", 147.880, 69.480], ["M9", 147.880, 75.080], ["M9", 147.880, 80.680], ["M9", 153.480, 69.480], ["M9", 153.480, 75.080], ["M9", 153.480, 80.680], ["M9", 159.080, 69.480], ["M9", 159.080, 75.080], ["M9", 159.080, 80.680],
   ["M9", 147.880, 114.280], ["M9", 147.880, 119.880], ["M9", 153.480, 114.280], ["M9", 153.480, 119.880], ["M9", 159.080, 114.280], ["M9", 159.080, 119.880],
-  ["M9", 147.880, 153.480], ["M9", 147.880, 159.080], ["M9", 147.880, 164.680],
   ["M9", 147.880, 192.680], ["M9", 147.880, 198.280], ["M9", 147.880, 203.880], ["M9", 153.480, 192.680], ["M9", 153.480, 198.280], ["M9", 153.480, 203.880], ["M9", 159.080, 192.680], ["M9", 159.080, 198.280], ["M9", 159.080, 203.880],
   ["M9", 147.880, 231.880], ["M9", 147.880, 237.480], ["M9", 147.880, 243.080], ["M9", 153.480, 231.880], ["M9", 153.480, 237.480], ["M9", 153.480, 243.080], ["M9", 159.080, 231.880], ["M9", 159.080, 237.480], ["M9", 159.080, 243.080],
   ["M9", 147.880, 271.080], ["M9", 147.880, 276.680], ["M9", 147.880, 282.280], ["M9", 153.480, 271.080], ["M9", 153.480, 276.680], ["M9", 153.480, 282.280], ["M9", 159.080, 271.080], ["M9", 159.080, 276.680], ["M9", 159.080, 282.280],
-  ["M9", 147.880, 310.280], ["M9", 147.880, 315.880], ["M9", 147.880, 321.480], ["M9", 153.480, 310.280], ["M9", 153.480, 315.880], ["M9", 153.480, 321.480], ["M9", 159.080, 310.280], ["M9", 159.080, 315.880], ["M9", 159.080, 321.480],
   ["M9", 192.680, 13.480], ["M9", 192.680, 19.080], ["M9", 192.680, 24.680], ["M9", 198.280, 13.480], ["M9", 198.280, 19.080], ["M9", 198.280, 24.680],
   ["M9", 192.680, 52.680], ["M9", 192.680, 58.280], ["M9", 192.680, 63.880], ["M9", 198.280, 52.680], ["M9", 198.280, 58.280], ["M9", 198.280, 63.880],
   ["M9", 192.680, 103.080], ["M9", 192.680, 91.880], ["M9", 192.680, 97.480], ["M9", 198.280, 103.080], ["M9", 198.280, 91.880], ["M9", 198.280, 97.480],
-  ["M9", 192.680, 131.080], ["M9", 192.680, 136.680], ["M9", 192.680, 142.280], ["M9", 198.280, 131.080], ["M9", 198.280, 136.680], ["M9", 198.280, 142.280],
+  ["M9", 192.680, 131.080], ["M9", 198.280, 131.080],
+  ["M9", 192.680, 181.480], ["M9", 198.280, 181.480],
   ["M9", 192.680, 209.480], ["M9", 192.680, 215.080], ["M9", 192.680, 220.680], ["M9", 198.280, 209.480], ["M9", 198.280, 215.080], ["M9", 198.280, 220.680],
   ["M9", 192.680, 254.280], ["M9", 192.680, 259.880], ["M9", 198.280, 254.280], ["M9", 198.280, 259.880],
   ["M9", 192.680, 293.480], ["M9", 192.680, 299.080], ["M9", 192.680, 304.680], ["M9", 198.280, 293.480], ["M9", 198.280, 299.080], ["M9", 198.280, 304.680],
@@ -213,7 +211,6 @@ sources.VDD = [
   ["M9", 231.880, 192.680], ["M9", 231.880, 198.280], ["M9", 231.880, 203.880], ["M9", 237.480, 192.680], ["M9", 237.480, 198.280], ["M9", 237.480, 203.880], ["M9", 243.080, 192.680], ["M9", 243.080, 198.280], ["M9", 243.080, 203.880],
   ["M9", 231.880, 231.880], ["M9", 231.880, 237.480], ["M9", 231.880, 243.080], ["M9", 237.480, 231.880], ["M9", 237.480, 237.480], ["M9", 237.480, 243.080], ["M9", 243.080, 231.880], ["M9", 243.080, 237.480], ["M9", 243.080, 243.080],
   ["M9", 231.880, 271.080], ["M9", 231.880, 276.680], ["M9", 231.880, 282.280], ["M9", 237.480, 271.080], ["M9", 237.480, 276.680], ["M9", 237.480, 282.280], ["M9", 243.080, 271.080], ["M9", 243.080, 276.680], ["M9", 243.080, 282.280],
-  ["M9", 231.880, 310.280], ["M9", 231.880, 315.880], ["M9", 231.880, 321.480], ["M9", 237.480, 310.280], ["M9", 237.480, 315.880], ["M9", 237.480, 321.480], ["M9", 243.080, 310.280], ["M9", 243.080, 315.880], ["M9", 243.080, 321.480],
   ["M9", 271.080, 13.480], ["M9", 271.080, 19.080], ["M9", 271.080, 24.680], ["M9", 276.680, 13.480], ["M9", 276.680, 19.080], ["M9", 276.680, 24.680], ["M9", 282.280, 13.480], ["M9", 282.280, 19.080], ["M9", 282.280, 24.680],
   ["M9", 271.080, 52.680], ["M9", 271.080, 58.280], ["M9", 271.080, 63.880], ["M9", 276.680, 52.680], ["M9", 276.680, 58.280], ["M9", 276.680, 63.880], ["M9", 282.280, 52.680], ["M9", 282.280, 58.280], ["M9", 282.280, 63.880],
   ["M9", 271.080, 103.080], ["M9", 271.080, 91.880], ["M9", 271.080, 97.480], ["M9", 276.680, 103.080], ["M9", 276.680, 91.880], ["M9", 276.680, 97.480], ["M9", 282.280, 103.080], ["M9", 282.280, 91.880], ["M9", 282.280, 97.480],
@@ -229,7 +226,6 @@ sources.VDD = [
   ["M9", 310.280, 192.680], ["M9", 310.280, 198.280], ["M9", 310.280, 203.880], ["M9", 315.880, 192.680], ["M9", 315.880, 198.280], ["M9", 315.880, 203.880], ["M9", 321.480, 192.680], ["M9", 321.480, 198.280], ["M9", 321.480, 203.880],
   ["M9", 310.280, 231.880], ["M9", 310.280, 237.480], ["M9", 310.280, 243.080], ["M9", 315.880, 231.880], ["M9", 315.880, 237.480], ["M9", 315.880, 243.080], ["M9", 321.480, 231.880], ["M9", 321.480, 237.480], ["M9", 321.480, 243.080],
   ["M9", 310.280, 271.080], ["M9", 310.280, 276.680], ["M9", 310.280, 282.280], ["M9", 315.880, 271.080], ["M9", 315.880, 276.680], ["M9", 315.880, 282.280], ["M9", 321.480, 271.080], ["M9", 321.480, 276.680], ["M9", 321.480, 282.280],
-  ["M9", 310.280, 310.280], ["M9", 310.280, 315.880], ["M9", 310.280, 321.480], ["M9", 315.880, 310.280], ["M9", 315.880, 315.880], ["M9", 315.880, 321.480], ["M9", 321.480, 310.280], ["M9", 321.480, 315.880], ["M9", 321.480, 321.480],
 ]
 sources.VSS = [
   ["M9", 27.480, 33.080], ["M9", 27.480, 38.680], ["M9", 27.480, 44.280], ["M9", 33.080, 33.080], ["M9", 33.080, 38.680], ["M9", 33.080, 44.280], ["M9", 38.680, 33.080], ["M9", 38.680, 38.680], ["M9", 38.680, 44.280],
@@ -239,7 +235,6 @@ sources.VSS = [
   ["M9", 27.480, 189.880], ["M9", 27.480, 195.480], ["M9", 27.480, 201.080], ["M9", 33.080, 189.880], ["M9", 33.080, 195.480], ["M9", 33.080, 201.080], ["M9", 38.680, 189.880], ["M9", 38.680, 195.480], ["M9", 38.680, 201.080],
   ["M9", 27.480, 229.080], ["M9", 27.480, 234.680], ["M9", 27.480, 240.280], ["M9", 33.080, 229.080], ["M9", 33.080, 234.680], ["M9", 33.080, 240.280], ["M9", 38.680, 229.080], ["M9", 38.680, 234.680], ["M9", 38.680, 240.280],
   ["M9", 27.480, 273.880], ["M9", 27.480, 279.480], ["M9", 33.080, 273.880], ["M9", 33.080, 279.480], ["M9", 38.680, 273.880], ["M9", 38.680, 279.480],
-  ["M9", 27.480, 313.080], ["M9", 27.480, 318.680], ["M9", 27.480, 324.280], ["M9", 33.080, 313.080], ["M9", 33.080, 318.680], ["M9", 33.080, 324.280], ["M9", 38.680, 313.080], ["M9", 38.680, 318.680], ["M9", 38.680, 324.280],
   ["M9", 72.280, 10.680], ["M9", 72.280, 16.280], ["M9", 72.280, 21.880], ["M9", 77.880, 10.680], ["M9", 77.880, 16.280], ["M9", 77.880, 21.880],
   ["M9", 72.280, 49.880], ["M9", 72.280, 55.480], ["M9", 72.280, 61.080], ["M9", 77.880, 49.880], ["M9", 77.880, 55.480], ["M9", 77.880, 61.080],
   ["M9", 72.280, 100.280], ["M9", 72.280, 89.080], ["M9", 72.280, 94.680], ["M9", 77.880, 100.280], ["M9", 77.880, 89.080], ["M9", 77.880, 94.680],
@@ -255,22 +250,20 @@ sources.VSS = [
   ["M9", 111.480, 189.880], ["M9", 111.480, 195.480], ["M9", 111.480, 201.080], ["M9", 117.080, 189.880], ["M9", 117.080, 195.480], ["M9", 117.080, 201.080], ["M9", 122.680, 189.880], ["M9", 122.680, 195.480], ["M9", 122.680, 201.080],
   ["M9", 111.480, 229.080], ["M9", 111.480, 234.680], ["M9", 111.480, 240.280], ["M9", 117.080, 229.080], ["M9", 117.080, 234.680], ["M9", 117.080, 240.280], ["M9", 122.680, 229.080], ["M9", 122.680, 234.680], ["M9", 122.680, 240.280],
   ["M9", 111.480, 273.880], ["M9", 111.480, 279.480], ["M9", 117.080, 273.880], ["M9", 117.080, 279.480], ["M9", 122.680, 273.880], ["M9", 122.680, 279.480],
-  ["M9", 111.480, 313.080], ["M9", 111.480, 318.680], ["M9", 111.480, 324.280], ["M9", 117.080, 313.080], ["M9", 117.080, 318.680], ["M9", 117.080, 324.280], ["M9", 122.680, 313.080], ["M9", 122.680, 318.680], ["M9", 122.680, 324.280],
   ["M9", 150.680, 10.680], ["M9", 150.680, 16.280], ["M9", 150.680, 21.880], ["M9", 156.280, 10.680], ["M9", 156.280, 16.280], ["M9", 156.280, 21.880], ["M9", 161.880, 10.680], ["M9", 161.880, 16.280], ["M9", 161.880, 21.880],
   ["M9", 150.680, 49.880], ["M9", 150.680, 55.480], ["M9", 150.680, 61.080], ["M9", 156.280, 49.880], ["M9", 156.280, 55.480], ["M9", 156.280, 61.080], ["M9", 161.880, 49.880], ["M9", 161.880, 55.480], ["M9", 161.880, 61.080],
   ["M9", 150.680, 100.280], ["M9", 150.680, 89.080], ["M9", 150.680, 94.680], ["M9", 156.280, 100.280], ["M9", 156.280, 89.080], ["M9", 156.280, 94.680], ["M9", 161.880, 100.280], ["M9", 161.880, 89.080], ["M9", 161.880, 94.680],
-  ["M9", 150.680, 133.880], ["M9", 150.680, 139.480], ["M9", 156.280, 133.880], ["M9", 156.280, 139.480], ["M9", 161.880, 133.880], ["M9", 161.880, 139.480],
+  ["M9", 150.680, 133.880], ["M9", 150.680, 139.480],
+  ["M9", 150.680, 173.080], ["M9", 150.680, 178.680], ["M9", 150.680, 184.280], ["M9", 156.280, 184.280], ["M9", 161.880, 184.280],
   ["M9", 150.680, 212.280], ["M9", 150.680, 217.880], ["M9", 150.680, 223.480], ["M9", 156.280, 212.280], ["M9", 156.280, 217.880], ["M9", 156.280, 223.480], ["M9", 161.880, 212.280], ["M9", 161.880, 217.880], ["M9", 161.880, 223.480],
   ["M9", 150.680, 251.480], ["M9", 150.680, 257.080], ["M9", 150.680, 262.680], ["M9", 156.280, 251.480], ["M9", 156.280, 257.080], ["M9", 156.280, 262.680], ["M9", 161.880, 251.480], ["M9", 161.880, 257.080], ["M9", 161.880, 262.680],
   ["M9", 150.680, 290.680], ["M9", 150.680, 296.280], ["M9", 150.680, 301.880], ["M9", 156.280, 290.680], ["M9", 156.280, 296.280], ["M9", 156.280, 301.880], ["M9", 161.880, 290.680], ["M9", 161.880, 296.280], ["M9", 161.880, 301.880],
   ["M9", 189.880, 33.080], ["M9", 189.880, 38.680], ["M9", 189.880, 44.280], ["M9", 195.480, 33.080], ["M9", 195.480, 38.680], ["M9", 195.480, 44.280], ["M9", 201.080, 33.080], ["M9", 201.080, 38.680], ["M9", 201.080, 44.280],
   ["M9", 189.880, 72.280], ["M9", 189.880, 77.880], ["M9", 189.880, 83.480], ["M9", 195.480, 72.280], ["M9", 195.480, 77.880], ["M9", 195.480, 83.480], ["M9", 201.080, 72.280], ["M9", 201.080, 77.880], ["M9", 201.080, 83.480],
   ["M9", 189.880, 111.480], ["M9", 189.880, 117.080], ["M9", 189.880, 122.680], ["M9", 195.480, 111.480], ["M9", 195.480, 117.080], ["M9", 195.480, 122.680], ["M9", 201.080, 111.480], ["M9", 201.080, 117.080], ["M9", 201.080, 122.680],
-  ["M9", 201.080, 150.680], ["M9", 201.080, 156.280], ["M9", 201.080, 161.880],
-  ["M9", 189.880, 195.480], ["M9", 189.880, 201.080], ["M9", 195.480, 195.480], ["M9", 195.480, 201.080], ["M9", 201.080, 189.880], ["M9", 201.080, 195.480], ["M9", 201.080, 201.080],
+  ["M9", 189.880, 189.880], ["M9", 189.880, 195.480], ["M9", 189.880, 201.080], ["M9", 195.480, 189.880], ["M9", 195.480, 195.480], ["M9", 195.480, 201.080], ["M9", 201.080, 189.880], ["M9", 201.080, 195.480], ["M9", 201.080, 201.080],
   ["M9", 189.880, 229.080], ["M9", 189.880, 234.680], ["M9", 189.880, 240.280], ["M9", 195.480, 229.080], ["M9", 195.480, 234.680], ["M9", 195.480, 240.280], ["M9", 201.080, 229.080], ["M9", 201.080, 234.680], ["M9", 201.080, 240.280],
   ["M9", 189.880, 273.880], ["M9", 189.880, 279.480], ["M9", 195.480, 273.880], ["M9", 195.480, 279.480], ["M9", 201.080, 273.880], ["M9", 201.080, 279.480],
-  ["M9", 189.880, 313.080], ["M9", 189.880, 318.680], ["M9", 189.880, 324.280], ["M9", 195.480, 313.080], ["M9", 195.480, 318.680], ["M9", 195.480, 324.280], ["M9", 201.080, 313.080], ["M9", 201.080, 318.680], ["M9", 201.080, 324.280],
   ["M9", 229.080, 10.680], ["M9", 229.080, 16.280], ["M9", 229.080, 21.880], ["M9", 234.680, 10.680], ["M9", 234.680, 16.280], ["M9", 234.680, 21.880], ["M9", 240.280, 10.680], ["M9", 240.280, 16.280], ["M9", 240.280, 21.880],
   ["M9", 229.080, 49.880], ["M9", 229.080, 55.480], ["M9", 229.080, 61.080], ["M9", 234.680, 49.880], ["M9", 234.680, 55.480], ["M9", 234.680, 61.080], ["M9", 240.280, 49.880], ["M9", 240.280, 55.480], ["M9", 240.280, 61.080],
   ["M9", 229.080, 100.280], ["M9", 229.080, 89.080], ["M9", 229.080, 94.680], ["M9", 234.680, 100.280], ["M9", 234.680, 89.080], ["M9", 234.680, 94.680], ["M9", 240.280, 100.280], ["M9", 240.280, 89.080], ["M9", 240.280, 94.680],
@@ -286,7 +279,6 @@ sources.VSS = [
   ["M9", 268.280, 189.880], ["M9", 268.280, 195.480], ["M9", 268.280, 201.080], ["M9", 273.880, 189.880], ["M9", 273.880, 195.480], ["M9", 273.880, 201.080], ["M9", 279.480, 189.880], ["M9", 279.480, 195.480], ["M9", 279.480, 201.080],
   ["M9", 268.280, 229.080], ["M9", 268.280, 234.680], ["M9", 268.280, 240.280], ["M9", 273.880, 229.080], ["M9", 273.880, 234.680], ["M9", 273.880, 240.280], ["M9", 279.480, 229.080], ["M9", 279.480, 234.680], ["M9", 279.480, 240.280],
   ["M9", 268.280, 273.880], ["M9", 268.280, 279.480], ["M9", 273.880, 273.880], ["M9", 273.880, 279.480], ["M9", 279.480, 273.880], ["M9", 279.480, 279.480],
-  ["M9", 268.280, 313.080], ["M9", 268.280, 318.680], ["M9", 268.280, 324.280], ["M9", 273.880, 313.080], ["M9", 273.880, 318.680], ["M9", 273.880, 324.280], ["M9", 279.480, 313.080], ["M9", 279.480, 318.680], ["M9", 279.480, 324.280],
   ["M9", 307.480, 10.680], ["M9", 307.480, 16.280], ["M9", 307.480, 21.880], ["M9", 313.080, 10.680], ["M9", 313.080, 16.280], ["M9", 313.080, 21.880], ["M9", 318.680, 10.680], ["M9", 318.680, 16.280], ["M9", 318.680, 21.880],
   ["M9", 307.480, 49.880], ["M9", 307.480, 55.480], ["M9", 307.480, 61.080], ["M9", 313.080, 49.880], ["M9", 313.080, 55.480], ["M9", 313.080, 61.080], ["M9", 318.680, 49.880], ["M9", 318.680, 55.480], ["M9", 318.680, 61.080],
   ["M9", 307.480, 100.280], ["M9", 307.480, 89.080], ["M9", 307.480, 94.680], ["M9", 313.080, 100.280], ["M9", 313.080, 89.080], ["M9", 313.080, 94.680], ["M9", 318.680, 100.280], ["M9", 318.680, 89.080], ["M9", 318.680, 94.680],
@@ -296,10 +288,10 @@ sources.VSS = [
   ["M9", 307.480, 251.480], ["M9", 307.480, 257.080], ["M9", 307.480, 262.680], ["M9", 313.080, 251.480], ["M9", 313.080, 257.080], ["M9", 313.080, 262.680], ["M9", 318.680, 251.480], ["M9", 318.680, 257.080], ["M9", 318.680, 262.680],
   ["M9", 307.480, 290.680], ["M9", 307.480, 296.280], ["M9", 307.480, 301.880], ["M9", 313.080, 290.680], ["M9", 313.080, 296.280], ["M9", 313.080, 301.880], ["M9", 318.680, 290.680], ["M9", 318.680, 296.280], ["M9", 318.680, 301.880],
 ]
-sources.VSSA = [
-  ["M9", 155.584, 169.010], ["M9", 155.584, 177.010], ["M9", 159.584, 169.010], ["M9", 159.584, 177.010],
-]
 sources.VDDA = [
-  ["M9", 189.184, 173.010], ["M9", 189.184, 181.010], ["M9", 193.184, 173.010], ["M9", 193.184, 181.010],
+  ["M9", 155.584, 153.085], ["M9", 155.584, 161.085], ["M9", 159.584, 153.085], ["M9", 159.584, 161.085],
+]
+sources.VSSA = [
+  ["M9", 189.184, 149.085], ["M9", 189.184, 157.085], ["M9", 193.184, 149.085], ["M9", 193.184, 157.085],
 ]
 macro_mw.thermal_droop_sensor = 1.05

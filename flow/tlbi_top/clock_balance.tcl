@@ -59,10 +59,29 @@ proc partition_clock_offsets {} {
   return $offsets
 }
 
+# Spread the registers' delay buffers evenly along a route from the clock port to the root of their tree,
+# first one nearest the port. Left beside the tree's root under the root partition, the chain took the
+# port's wire across the root, and global routing made that wire 130 ps slower than placement had estimated.
+proc place_register_delays {delays route} {
+  set count [llength $delays]
+  foreach iterm [[[[lindex $delays 0] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] end_x end_y
+    }
+  }
+  set points [concat $route [list [list [lindex $route end 0] $end_y] [list $end_x $end_y]]]
+  set length [polyline_length $points]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [lindex $delays end-$index]
+    lassign [point_along $points [expr {$length * ($index + 1) / ($count + 1)}]] x y
+    $buffer setLocation $x $y
+  }
+}
+
 # Balance the partitions' internal arrival against the top's registers, on the mean of the two corners. A
 # partition that is early gets a buffer at the head of its branch, and the registers get one at the root of
 # their tree while any partition is late. Return the buffers added.
-proc balance_partition_clocks {} {
+proc balance_partition_clocks {register_route} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set delay [$db findMaster BUFx4_ASAP7_75t_L]
@@ -71,6 +90,7 @@ proc balance_partition_clocks {} {
   set clock_net [[$trunk findITerm A] getNet]
   set tolerance 10.0
   set added {}
+  set delays {}
   for {set round 0} {$round < 40} {incr round} {
     set offsets [partition_clock_offsets]
     set late [expr {[tcl::mathfunc::max {*}[dict values $offsets]] > $tolerance}]
@@ -81,6 +101,8 @@ proc balance_partition_clocks {} {
     if {$late} {
       set name register_clock_delay_[llength $added]
       lappend added [insert_ahead $name $repeater $clock_net [list partition_clock_trunk]]
+      lappend delays [lindex $added end]
+      place_register_delays $delays $register_route
     } else {
       foreach inst $early {
         set head [$block findInst ${inst}_clock_1]

@@ -82,5 +82,6 @@ foreach entry $::partition_clock_pins {
 global_connect
 estimate_parasitics -placement
 
-# Balance the partitions against the registers
-balance_partition_clocks
+# Balance the partitions against the registers, with the registers' delay buffers along the strip and the
+# west corridor
+balance_partition_clocks [list [list $port_x $strip_y] [list $west_x $strip_y] [list $west_x $gap_y]]
