@@ -62,7 +62,13 @@ remove_fillers
 global_route -start_incremental
 log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
-log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+# The top keeps setup slack over its hold buffers, because sign-off read a path 6.5 ps worse than this
+# extraction, and a hold buffer on an AHB-Lite input had left it at +0.1 ps here
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
+  set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
+}
+log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

@@ -125,6 +125,10 @@ define_pdn_grid -name partitions -macro -cells {tlbi_slice tlbi_root} -voltage_d
   -halo {1 1 1 1} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Sensor: its digital VDD and VSS rails on M6 join the core M7 straps that cross it
+# Sensor: its digital VDD and VSS rails on M6 join M7 pairs wherever the analog columns leave room, and
+# those pairs join the core M8 rows below the analog ones. The analog rows now cover the upper digital
+# rail, and through the one core pair that crosses the sensor the digital side dropped 1.91% on VDD.
 define_pdn_grid -name sensor -macro -cells thermal_droop_sensor -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.32 -pitch 3.0 -offset 0.5 -nets {VDD VSS}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M7 M8}
