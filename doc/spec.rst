@@ -237,7 +237,7 @@ Partitions route on M1 to M6 and have their supply pins on M6. The top routes si
 Area of the top
 ~~~~~~~~~~~~~~~
 
-The partitions take 76,908.0 um2 of the 116,802.2 um2 die, and the 39,894.1 um2 left is the top's own area. The table cuts the die along the partitions' edges and gives, for each part, the top's own cells whose centres lie in it, without the taps. Every figure was measured on the top's final database of run 028 (the ECO variant). You can print the table again with ``make top-area``, which reads that database, or any placed one named by ``AREA_ODB``, with ``scripts/top_area_breakdown.tcl`` and writes nothing.
+The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 left is the top's own area. The table cuts the die along the partitions' edges and gives, for each part, the top's own cells whose centres lie in it, without the taps. Every figure was measured on the top's final database of run 034 (the ECO variant). You can print the table again with ``make top-area``, which reads that database, or any placed one named by ``AREA_ODB``, with ``scripts/top_area_breakdown.tcl`` and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -251,97 +251,97 @@ The partitions take 76,908.0 um2 of the 116,802.2 um2 die, and the 39,894.1 um2 
    * - four slices (partitions)
      - 4 x 70.09 wide, 247.86 high
      - 69,492.0
-     - 59.5%
+     - 63.1%
      - 0.0
      - The slice's size, derived in the table above.
    * - channels between slices 0 and 1, 2 and 3
      - 5.99 and 5.99 wide
      - 2,968.4
-     - 2.5%
+     - 2.7%
      - 0.0
      - The floorplan's 6 um, half the 12 um channel limit, less the rounding of the slices' x positions down to the 48 nm M5 pitch.
    * - spine between slices 1 and 2
      - 54.04 wide
      - 13,393.4
-     - 11.5%
-     - 51.1
+     - 12.2%
+     - 300.7
      - The sensor's 40 um with a 5 um halo and 2 um of margin on each side, and 0.04 um from the same rounding.
    * - sensor's site with its halo
      - 50.00 x 50.00
      - 2,500.0
-     - 2.1%
+     - 2.3%
      - 0.0
      - The sensor's 40 x 40 um body and the 5 um cell-free halo that the requirements ask for, held by a placement blockage.
    * - spine under the site
-     - 133.61 high
-     - 7,219.7
-     - 6.2%
+     - 124.16 high
+     - 6,709.1
+     - 6.1%
      - 0.0
      - The sensor's place at the die's centre, which the requirements fix.
    * - spine beside and above the site
-     - 64.25 high
-     - 3,673.6
-     - 3.1%
-     - 51.1
+     - 73.70 high
+     - 4,184.3
+     - 3.8%
+     - 300.7
      - The same centre, with the 2 um margins beside the site.
    * - west and east edges
      - 1.97 and 2.02 wide
      - 988.5
-     - 0.8%
+     - 0.9%
      - 0.0
      - A 2 um margin to the abutting subsystems, rounded down to the M5 pitch on the west, and the east edge takes what the rounding leaves.
    * - south band
      - 8.00 high
      - 2,802.9
-     - 2.4%
-     - 80.0
+     - 2.5%
+     - 85.7
      - Rows for the lookup ports' buffers between the south pins and the slices, outside the 5 um row halo.
    * - north band
-     - 77.51 high
-     - 27,157.0
-     - 23.3%
-     - 2,060.1
-     - The root's height with the gap below and the strip above it, against the 52 um of the plan.
+     - 58.61 high
+     - 20,535.1
+     - 18.6%
+     - 1,838.1
+     - The root's height with the gap below and the strip above it.
    * - root (partition)
-     - 128.95 x 57.51
-     - 7,416.0
-     - 6.3%
+     - 194.18 x 38.61
+     - 7,497.4
+     - 6.8%
      - 0.0
-     - The root's core at 54% in the plan's 110:48 shape, derived in the table above.
+     - The root's core at 54% spread over slices 1 and 2 and the spine, derived in the table above.
    * - gap under the root
      - 11.80 high
      - 4,134.3
-     - 3.5%
-     - 800.6
+     - 3.8%
+     - 758.6
      - Routing to the north pins of slices 1 and 2, which overflowed by one track at 10 um (run 024), kept within the 12 um channel limit.
    * - beside the root
-     - 110.69 and 110.73 wide, 57.51 high
-     - 12,733.6
-     - 10.9%
-     - 991.8
-     - The die's width, which the slice row sets, less the root's width at the 110:48 shape.
+     - 78.05 and 78.14 wide, 38.61 high
+     - 6,030.3
+     - 5.5%
+     - 779.4
+     - The die's width, which the slice row sets, less the root's width.
    * - strip above the root
      - 8.20 high
      - 2,873.0
-     - 2.5%
-     - 267.6
-     - Rows for the command stage between the north pins and the root's command pins, 10 um at first and 1.8 um less since the gap grew (run 024).
+     - 2.6%
+     - 300.1
+     - Rows for the command and fill stages between the north pins and the root, 10 um at first and 1.8 um less since the gap grew (run 024).
    * - top's area (die less the partitions)
      -
-     - 39,894.1
-     - 34.2%
-     - 2,191.3
+     - 33,190.8
+     - 30.1%
+     - 2,224.4
      - The sum of the parts above, less the slices and the root.
    * - die
-     - 350.37 x 333.37
-     - 116,802.2
+     - 350.37 x 314.47
+     - 110,180.2
      - 100.0%
-     - 2,191.3
+     - 2,224.4
      - The width and height derived in the table above.
 
-The top's own cells take 2,191.3 um2, which is 5.5% of its area, and 2,311.9 um2 (5.8%) with the 120.6 um2 of taps. Its rows cover 25,113.1 um2, of which cells and taps fill 9.2% and decaps and fillers the other 22,801.2 um2. The north band holds 2,060.1 um2 (94%) of the logic. The spine holds 51.1 um2 of it, all above the sensor's site, and its 5,874.5 um2 of rows under the site hold no cell. The channels and edges have no rows at all, because the 5 um row halo of the partitions covers them.
+The top's own cells take 2,224.4 um2, which is 6.7% of its area, and 2,318.1 um2 (7.0%) with the 93.7 um2 of taps. Its rows cover 17,971.4 um2, of which cells and taps fill 12.9% and decaps and fillers the other 15,653.3 um2. The north band holds 1,838.1 um2 (83%) of the logic, and the spine holds 300.7 um2 of it, all above the sensor's site, where the placer put part of the stations of slices 1 and 2. The channels and edges have no rows at all, because the 5 um row halo of the partitions covers them.
 
-For a later, smaller outline, note that every um taken off the root's height takes 350.37 um2 off the die, because the north band is the root with 11.8 um below and 8.2 um above it. Spread over the 194.22 um from slice 1's west edge to slice 2's east edge (192.06 um of core), the root's 7,017.9 um2 core would be 36.54 um high and the root 38.70 um, so the band would be 58.70 um and the die 350.37 x 314.56 um (110,211.8 um2, 1.11:1), 6,590.4 um2 less than now. The spine cannot be narrower than the 50 um site, so it can give up at most its 4 um of margin (991.4 um2), and the top's cells and taps would need 4,281.3 um2 of rows at 54%, about a sixth of the rows that it has now.
+Release 1.0 (run 032) had the root in the plan's 110:48 shape, 128.95 x 57.51 um, and a north band of 77.51 um, so its die was 350.37 x 333.37 um (116,802.2 um2) with 39,894.1 um2 of top's area and 25,113.1 um2 of rows. Release 1.1 takes 6,622.0 um2 (5.7%) off the die and 6,703.3 um2 off the top's area, all of it from the north band. The spine cannot be narrower than the 50 um site, so it can give up at most its 4 um of margin (about 990 um2), and the gap and the strip are the least that routed in release 1.0.
 
 Power
 -----

@@ -56,3 +56,12 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032,slice,11724bb,signoff,10.0,0.0,4.8,0,0,,25792,release 1.0: make signoff --release from a fresh clone; 28 of 28 steps; SIGNOFF PASS
 032,root,11724bb,signoff,144.2,0.0,4.4,0,0,3607.3,16787,release 1.0: make signoff --release from a fresh clone; SIGNOFF PASS
 032,top,11724bb,signoff,29.6,0.0,10.4,0,0,2223.6,15317,release 1.0: make signoff --release from a fresh clone; SIGNOFF PASS 30 checks; goals met; flat +10.0 / +5.1 ps; handoff 44 views
+033,root,bd4e858,signoff,195.0,0.0,7.1,0,0,3590.2,,wide low root (192.02 x 36.45 um core) second floorplan; SIGNOFF PASS with --record
+033,top,bd4e858+,grt,-12.2,-103.2,,0,,,,top on the second wide root; M7 vertical congestion over the root cleared in extra iterations; 24 port registers beyond 30 ps
+034,slice,f0c6fdb,signoff,10.0,0.0,4.8,0,0,3609.5,25792,rebuilt on a new machine; all seven views equal release 1.0; SIGNOFF PASS
+034,root,f0c6fdb,signoff,195.0,0.0,7.1,0,0,3590.2,,rebuilt on a new machine; SIGNOFF PASS with the recorded figures
+034,top,f0c6fdb,grt,2.6,0.0,-14.9,0,,,17203,register clock delay chain beside the tree root under the root partition; clk mean 616.2 ps against 468.2 at the tree; 1326 hold endpoints
+034,top,f0c6fdb,eco,-708.1,-52617.7,-376.5,0,0,,,ECO round's slew buffer u_fill_station/wire7140 drove 98.7 fF after rerouting; build dropped
+034,top,3dedaec,grt,4.3,0.0,9.6,0,,,,delay chain along the strip and west corridor; partitions within 31 ps of the registers' mean
+034,top,3dedaec,eco,0.1,0.0,10.0,0,0,,,sign-off probe fails setup -6.4 ps (haddr[4]) and IR VDD 1.91% at the sensor's digital rails
+034,top,6728e3d,signoff,14.3,0.0,6.2,0,0,2224.4,15219,release 1.1 top; SIGNOFF PASS with --record; die 110180 um2 aspect 1.114 (goal 110500); flat hold -4.3 ps at FF; handoff pin table differs in the command link by 0.048 um

@@ -3,30 +3,30 @@
 # Keep these margins, in ps, at the subsystem's pins when you time the chip with the top's timing model. The
 # model is written without the top's 5% OCV, which write_timing_model leaves out of every arc, and each
 # clock-to-output arc holds the latest path alone, which the chip also reads for hold. Each band is the model's
-# optimism against flat timing, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the build of
-# run 027 or on that of run 029, whichever is larger, because the top's placement moves the optimism by a few
+# optimism against flat timing, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the builds of
+# runs 027, 029 and 034, whichever is largest, because the top's placement moves the optimism by a few
 # ps. Output setup needs none, because the model is pessimistic there.
 set model_margin_ps {
-  command_link     {inputs {setup 50 hold 15} outputs {setup 0 hold 35}}
-  sync_completion  {inputs {setup 50 hold 15} outputs {setup 0 hold 30}}
-  fill             {inputs {setup 55 hold 15} outputs {setup 0 hold 30}}
-  lookup0          {inputs {setup 50 hold 15} outputs {setup 0 hold 45}}
-  lookup1          {inputs {setup 50 hold 20} outputs {setup 0 hold 40}}
-  lookup2          {inputs {setup 50 hold 15} outputs {setup 0 hold 45}}
-  lookup3          {inputs {setup 55 hold 15} outputs {setup 0 hold 45}}
-  ahb_lite         {inputs {setup 45 hold 5} outputs {setup 0 hold 25}}
+  command_link     {inputs {setup 50 hold 25} outputs {setup 0 hold 35}}
+  sync_completion  {inputs {setup 50 hold 25} outputs {setup 0 hold 30}}
+  fill             {inputs {setup 55 hold 20} outputs {setup 0 hold 30}}
+  lookup0          {inputs {setup 50 hold 20} outputs {setup 0 hold 45}}
+  lookup1          {inputs {setup 50 hold 25} outputs {setup 0 hold 40}}
+  lookup2          {inputs {setup 50 hold 25} outputs {setup 0 hold 45}}
+  lookup3          {inputs {setup 55 hold 25} outputs {setup 0 hold 45}}
+  ahb_lite         {inputs {setup 50 hold 5} outputs {setup 0 hold 30}}
 }
 
 # The TT model is held to flat timing at TT too, although sign-off reads SS and FF alone. Its bands follow the
-# same rule on the builds of runs 028 and 029, where setup and hold are both taken at TT. Hold needs more here
+# same rule on the builds of runs 028, 029 and 034, where setup and hold are both taken at TT. Hold needs more here
 # than at FF.
 set typical_margin_ps {
-  command_link     {inputs {setup 40 hold 20} outputs {setup 0 hold 45}}
-  sync_completion  {inputs {setup 40 hold 20} outputs {setup 0 hold 40}}
-  fill             {inputs {setup 45 hold 20} outputs {setup 0 hold 45}}
+  command_link     {inputs {setup 40 hold 25} outputs {setup 0 hold 45}}
+  sync_completion  {inputs {setup 40 hold 30} outputs {setup 0 hold 40}}
+  fill             {inputs {setup 45 hold 25} outputs {setup 0 hold 45}}
   lookup0          {inputs {setup 45 hold 25} outputs {setup 0 hold 55}}
-  lookup1          {inputs {setup 40 hold 25} outputs {setup 0 hold 50}}
-  lookup2          {inputs {setup 45 hold 25} outputs {setup 0 hold 55}}
-  lookup3          {inputs {setup 45 hold 25} outputs {setup 0 hold 55}}
-  ahb_lite         {inputs {setup 35 hold 10} outputs {setup 0 hold 35}}
+  lookup1          {inputs {setup 40 hold 30} outputs {setup 0 hold 50}}
+  lookup2          {inputs {setup 45 hold 30} outputs {setup 0 hold 55}}
+  lookup3          {inputs {setup 45 hold 30} outputs {setup 0 hold 55}}
+  ahb_lite         {inputs {setup 40 hold 10} outputs {setup 0 hold 35}}
 }

@@ -4,6 +4,24 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
+Release 1.1, a smaller outline of 350.37 x 314.47 um (110,180 um2, 1.11:1, against 116,802 um2 in release 1.0), is built but not yet released. The root is hardened again in a wide, low shape over slices 1 and 2, and the top has a new floorplan with the bump lattice fixed to the die's south-west corner. In run 034, every level was built from an empty build folder and gave SIGNOFF PASS with `--record`, the top with its goal of at most 110,500 um2, and the slice's views equal release 1.0's. Two project checks fail on that build (flat hold at FF and the top's pin table in the hand-off), so release 1.1 is not signed off. The release run, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of one commit, has not been run for release 1.1, so release 1.0 below is still the release, and the picture above is the release 1.1 top of run 034.
+
+## Release 1.1 (run 034, not yet released)
+
+| target | limit | release 1.0 (run 032) | release 1.1 build (run 034) | from |
+|---|---|---|---|---|
+| die area and aspect | goal at most 110,500 um2; at most 1.25:1 | 116,802 um2, 1.05:1 | 110,180 um2, 1.11:1 | sign-off goals |
+| setup at SS, slice, root, top | slack at least 0 | +10.0, +144.2, +29.6 ps | +10.0, +195.0, +14.3 ps | sign-off |
+| hold at FF, slice, root, top | slack at least 0 | +4.8, +4.4, +10.4 ps | +4.8, +7.1, +6.2 ps | sign-off |
+| static IR, top grid (VDD, VSS, VDDA, VSSA) | 1.5% | 1.37%, 1.24%, 0.83%, 0.76% | 1.40%, 1.24%, 0.99%, 0.74% | sign-off |
+| static IR, summed with the root and with a slice | 2% | 1.71%, 1.61% | 1.73%, 1.63% | `make ir-split` |
+| channels, M7 kept free, SLVT at the top | 12 um, a third, 32% | 11.8 um, 34.2%, 0% | 11.8 um, 34.2%, 0% | `make check-targets-top` |
+| top's power at TT | recorded | 277.44 mW | 277.16 mW | sign-off |
+| flat timing, func setup at SS and hold at FF | slack at least 0 | +10.0, +5.1 ps | +10.0, -4.3 ps (miss) | `make flat-timing` |
+| flat timing at TT, setup and hold | slack at least 0 | +160.3, +13.4 ps | +163.2, +9.5 ps | `make flat-timing-tt` |
+
+The slice's GDS (dates zeroed), LEF, Liberty at SS, TT and FF and netlist equal the digests of release 1.0, and the top's pins keep their edges, order and x positions, while the north pins move to the new north edge. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0. Still open for release 1.1 and listed in `signoff/pending`: flat timing misses hold at FF by 4.3 ps on the root's tree bus into the station of slice 1, the command link's pins stand one M5 pitch (0.048 um) west of release 1.0's so that `make handoff` fails on the pin table, and the release run from a fresh clone has not been run. Also open: and the plan's placement of the stations of slices 1 and 2 in the spine above the sensor, which placement regions could not hold in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine. Run 034 records the three top builds that led here.
+
 Release 1.0 is commit 11724bb. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 032), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 28 steps with every project check, and wrote the hand-off folder. `signoff/pending` is empty.
 
 ## Targets and results
