@@ -6,7 +6,7 @@ The subsystem is delivered as the hardened block ``tlbi_top``, 350.37 x 314.47 u
 Changes from release 1.0
 ------------------------
 
-Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's edge, order and x position. A chip plan that placed release 1.0 changes in these points:
+Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's edge and order, and every pin's x position but the command link's. A chip plan that placed release 1.0 changes in these points:
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's ed
      - 350.37 x 314.47 um, 110,180 um2
    * - north pins
      - y = 333.37 um
-     - y = 314.47 um, x unchanged
+     - y = 314.47 um, x unchanged but the command link's, 0.048 um west
    * - VDD and VSS bump sites
      - lattice of 40 um columns and 20 um rows from (35.184, 16.685) um
      - the same sites, less the row at 316.685 um, which lies beyond the new north edge
@@ -90,7 +90,7 @@ Every timing model is written from the level's routed netlist and parasitics at 
 Pin order
 ---------
 
-Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 034. The x positions are those of release 1.0, and the north pins now stand on the north edge at y = 314.47 um.
+Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 034. The north pins now stand on the north edge at y = 314.47 um. Every x position is that of release 1.0 but those of the command link (``cmd_*`` and ``cmd_done_*``), which stand 0.048 um (one M5 pitch) further west in run 034, for example 153.95 um for ``cmd_done_valid`` against 154.00 um.
 
 .. list-table::
    :header-rows: 1
