@@ -114,7 +114,7 @@ Every signal pin of the top is on M5, on the north or the south edge. Within eac
    * - north
      - command link
      - ``cmd_done_valid``, ``cmd_done_ready``, ``cmd_done_id``, ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-     - 154.00 to 196.33
+     - 153.95 to 196.28
    * - north
      - fill port
      - ``fill_valid``, ``fill_ready``, ``fill_slice``, ``fill_data``
