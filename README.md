@@ -124,7 +124,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881 and c8f7a7e, the last in 9.5 minutes with an empty HOME.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb and 3132ead, the last in 11.9 minutes with an empty HOME while a top build ran beside it.
 
 ## Documents
 
