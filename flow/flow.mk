@@ -133,6 +133,17 @@ slice-views: slice-$(FINAL_VARIANT_slice)
 	$(call partition_views,tlbi_slice,slice)
 root-views: root-$(FINAL_VARIANT_root)
 	$(call partition_views,tlbi_root,root)
+	$(MAKE) --no-print-directory root-output-spread
+
+# Each root output's spread of clock-to-output at FF, which the root's timing view gives as its latest path
+# alone, for the top's hold repair (flow/tlbi_root/output_spread.tcl)
+ROOT_SPREAD_FILE = $(VIEW_BUILD)/tlbi_root/tlbi_root_ff_output_spread.tcl
+.PHONY: root-output-spread
+root-output-spread:
+	$(call orfs,tlbi_root,root) RUN_SCRIPT=$(CURDIR)/flow/tlbi_root/output_spread.tcl \
+	  RUN_LOG_NAME_STEM=output_spread VIEW_ODB=$(call final_results,tlbi_root,root)/6_final.odb \
+	  VIEW_DIR=$(VIEW_BUILD)/tlbi_root run
+	test -s $(ROOT_SPREAD_FILE)
 
 # Restart a partition from one stage
 .PHONY: slice-clean-floorplan slice-clean-place root-clean-floorplan root-clean-place

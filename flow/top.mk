@@ -23,6 +23,9 @@ else
 $(error TOP_VIEWS is final or abstracts, not $(TOP_VIEWS))
 endif
 TOP_VIEW_FILES = $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(SLICE_VIEW_DIR)/tlbi_slice$(view) $(ROOT_VIEW_DIR)/tlbi_root$(view))
+ifeq ($(TOP_VIEWS),final)
+TOP_VIEW_FILES += $(ROOT_VIEW_DIR)/tlbi_root_ff_output_spread.tcl
+endif
 
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tlbi_top/config.mk \

@@ -102,9 +102,34 @@ dict for {name net} $changed {
 }
 utl::info FLW 9601 "Rerouting [dict size $changed] nets"
 
-# Route the changed nets again
+# Route the changed nets again. The router can stop on a pin with no access point (DRT-1231) on a net that
+# the repair did not touch, whose old wire blocks the pin next to a moved cell: take the wires off every net
+# of that pin's instance too, and route again, up to four rounds.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {1} {incr round} {
+  # The error's own text is only its number, so keep the router's messages to read the pin's name
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                                          -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  if {$round >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> blocked]} {
+    error $message
+  }
+  set inst [$block findInst [string range $blocked 0 [expr {[string last / $blocked] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "No instance for the pin $blocked that the router could not reach: $message"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 9602 "Round $round: no access point on $blocked; took the wires off its instance's $cleared nets, routing again"
+}
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -25,6 +25,9 @@ export TOP_VIEWS ?= final
 export SENSOR_DIR ?= $(PROJECT_ROOT)/views
 export SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tlbi_slice
 export ROOT_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tlbi_root
+# The root's output spread at FF, for hold repair on what its outputs reach (constraints/tlbi_top_flow.sdc).
+# Abstracts have none.
+export ROOT_OUTPUT_SPREAD ?= $(if $(filter final,$(TOP_VIEWS)),$(ROOT_VIEW_DIR)/tlbi_root_ff_output_spread.tcl)
 export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/tlbi_slice.lef $(ROOT_VIEW_DIR)/tlbi_root.lef \
   $(SENSOR_DIR)/thermal_droop_sensor.lef
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

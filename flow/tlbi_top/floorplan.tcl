@@ -115,7 +115,10 @@ place_edge_pins north $ahb [lindex $slice_centers 0] 0.288
 set control [pin_list {scan_en test_mode scan_in scan_out ref_clk ref_rst_n rst_n clk}]
 place_edge_pins north $control [lindex $slice_centers 1] 0.288
 set command [pin_list {cmd_done_valid cmd_done_ready cmd_done_id cmd_valid cmd_ready cmd_data}]
-place_edge_pins north $command [expr {$root_x + $root_width / 2.0}] 0.288
+# The command link is centred on the die's centre line, not on the root's middle. The root's x position is
+# rounded to a track from its own width, which put the release 1.1 root's middle 0.024 um west of release
+# 1.0's and its pins one M5 pitch west; the die's width is kept, so its centre line gives release 1.0's tracks.
+place_edge_pins north $command [expr {$die_width / 2.0}] 0.288
 set fill [pin_list {fill_valid fill_ready fill_slice fill_data}]
 place_edge_pins north $fill [lindex $slice_centers 2] 0.288
 
