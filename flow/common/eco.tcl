@@ -109,8 +109,9 @@ global_route -end_incremental
 for {set round 1} {1} {incr round} {
   # The error's own text is only its number, so keep the router's messages to read the pin's name
   set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                                          -droute_end_iter 64 -verbose 1}} message]} {
+  # tee runs its command as a list, without substitution, so the list is built here
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -variable route_log $route} message]} {
     break
   }
   if {$round >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> blocked]} {
