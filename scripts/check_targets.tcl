@@ -125,7 +125,9 @@ switch $design {
   }
   tlbi_root {
     set top_layer M6
-    set south_ports {tree_* status_*}
+    # The release 1.1 root has its status ports at the west end of the north edge (specification, root pin
+    # table), toward the register block beside it; release 1.0's had them on the south edge
+    set south_ports {tree_*}
     set level_targets {utilization pin_edges pin_layers wire_layers slvt clock}
   }
   tlbi_top {
