@@ -20,47 +20,28 @@ set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 set clk_data_inputs [concat $command_inputs $fill_inputs $lookup_inputs]
 set_input_delay {*}$clk_outside -min -20 $clk_data_inputs
 
-# Repair hold on the registers that the root's outputs reach as flat timing reads them. The root's timing view
-# gives each clock-to-output arc its latest path alone, which the top also reads for hold, and run 034 missed
-# flat hold at FF by 4.3 ps on the tree bus into the station of slice 1 while the top's own timing read more
-# than +6.2 ps there. make root-views writes each output's latest arrival less its earliest at FF
-# (flow/tlbi_root/output_spread.tcl); each register that an output reaches gets that spread on top of the
-# clocks' hold uncertainty, the widest where several reach it, and 5 ps more: on the root as built (whose
-# figures repeat from run 033 on) the spread of tree_data[46] is 5.9 ps, which leaves at least 4.6 ps of run
-# 034's 10.5 ps between the two readings to the root's clock pin and its own paths as flat timing times them. A pin's uncertainty replaces the clock's, so
-# the clocks' figure is read from the functional constraints. Built from abstracts (CI), the top has no such
-# table and leaves this out.
+# Repair hold on the paths from the root's outputs as flat timing reads them. The root's timing view gives each
+# clock-to-output arc its latest path alone, which the top also reads for hold, and run 034 missed flat hold
+# at FF by 4.3 ps on the tree bus into the station of slice 1 while the top's own timing read more than
+# +6.2 ps there. make root-views writes each output's latest arrival less its earliest at FF
+# (flow/tlbi_root/output_spread.tcl). Each path through a root output must here have that spread and 5 ps
+# more as hold slack: on the root as built (whose figures repeat from run 033 on) the spread of tree_data[46]
+# is 5.9 ps, which leaves at least 4.6 ps of run 034's 10.5 ps between the two readings to the root's clock
+# pin and its own paths as flat timing times them. A minimum delay through the pin raises the hold
+# requirement of those paths alone, with the clocks' latency and uncertainty kept; a hold uncertainty on the
+# registers that the outputs reach (commit a453213) also raised every other path into them, and hold repair
+# at the tree put in 2,112 buffers. The flow alone reads this; sign-off times the functional constraints.
+# Built from abstracts (CI), the top has no such table and leaves this out.
 if {[info exists ::env(ROOT_OUTPUT_SPREAD)] && $::env(ROOT_OUTPUT_SPREAD) ne ""} {
   source $::env(ROOT_OUTPUT_SPREAD)
-  set stream [open constraints/tlbi_top_func.sdc]
-  set text [read $stream]
-  close $stream
-  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> clock_hold_uncertainty]} {
-    error "constraints/tlbi_top_func.sdc sets no hold uncertainty on all clocks"
-  }
-  set register_of_clock_pin {}
-  foreach pin [all_registers -clock_pins] {
-    dict set register_of_clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
-  }
-  set tree_hold_spread {}
+  set count 0
   foreach {port spread} $root_output_spread_ps {
     set root_pin [get_pins -quiet u_root/$port]
     if {![llength $root_pin]} {
       error "u_root has no pin $port"
     }
-    foreach endpoint [get_fanout -from $root_pin -endpoints_only -flat] {
-      set register [get_full_name [get_cells -quiet -of_objects $endpoint]]
-      if {![dict exists $register_of_clock_pin $register]} {
-        continue
-      }
-      set clock_pin [dict get $register_of_clock_pin $register]
-      if {![dict exists $tree_hold_spread $clock_pin] || [dict get $tree_hold_spread $clock_pin] < $spread} {
-        dict set tree_hold_spread $clock_pin $spread
-      }
-    }
+    set_min_delay [expr {$spread + 5.0}] -through $root_pin
+    incr count
   }
-  dict for {clock_pin spread} $tree_hold_spread {
-    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $spread + 5.0}] $clock_pin
-  }
-  puts "Hold uncertainty raised by the root's output spread on [dict size $tree_hold_spread] registers"
+  puts "Hold raised by the root's output spread on the paths through $count root outputs"
 }
