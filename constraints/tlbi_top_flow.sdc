@@ -30,12 +30,19 @@ set_input_delay {*}$clk_outside -min -20 $clk_data_inputs
 # pin and its own paths as flat timing times them. A minimum delay through the pin raises the hold
 # requirement of those paths alone, with the clocks' latency and uncertainty kept; a hold uncertainty on the
 # registers that the outputs reach (commit a453213) also raised every other path into them, and hold repair
-# at the tree put in 2,112 buffers. The flow alone reads this; sign-off times the functional constraints.
-# Built from abstracts (CI), the top has no such table and leaves this out.
+# at the tree put in 2,112 buffers. Only the tree bus takes it (tree_valid, tree_slice, tree_data), where run
+# 034's flat misses lay: on the command link's outputs it put hold buffers on cmd_ready, which enables every
+# register of the command station, and sign-off read 0.69 ns of slew there and -28.3 ps of setup into the
+# done station (run 036), while run 034 had met flat hold on those outputs without it. The flow alone reads
+# this; sign-off times the functional constraints. Built from abstracts (CI), the top has no such table and
+# leaves this out.
 if {[info exists ::env(ROOT_OUTPUT_SPREAD)] && $::env(ROOT_OUTPUT_SPREAD) ne ""} {
   source $::env(ROOT_OUTPUT_SPREAD)
   set count 0
   foreach {port spread} $root_output_spread_ps {
+    if {![string match tree_* $port] || [string match tree_credit* $port] || [string match tree_sync_ack* $port]} {
+      continue
+    }
     set root_pin [get_pins -quiet u_root/$port]
     if {![llength $root_pin]} {
       error "u_root has no pin $port"
@@ -43,5 +50,8 @@ if {[info exists ::env(ROOT_OUTPUT_SPREAD)] && $::env(ROOT_OUTPUT_SPREAD) ne ""}
     set_min_delay [expr {$spread + 5.0}] -through $root_pin
     incr count
   }
-  puts "Hold raised by the root's output spread on the paths through $count root outputs"
+  if {!$count} {
+    error "No tree output of the root in $::env(ROOT_OUTPUT_SPREAD)"
+  }
+  puts "Hold raised by the root's output spread on the paths through $count root tree outputs"
 }

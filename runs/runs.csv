@@ -65,3 +65,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 034,top,3dedaec,grt,4.3,0.0,9.6,0,,,,delay chain along the strip and west corridor; partitions within 31 ps of the registers' mean
 034,top,3dedaec,eco,0.1,0.0,10.0,0,0,,,sign-off probe fails setup -6.4 ps (haddr[4]) and IR VDD 1.91% at the sensor's digital rails
 034,top,6728e3d,signoff,14.3,0.0,6.2,0,0,2224.4,15219,release 1.1 top; SIGNOFF PASS with --record; die 110180 um2 aspect 1.114 (goal 110500); flat hold -4.3 ps at FF; handoff pin table differs in the command link by 0.048 um
+035,top,44e1338,signoff,-50.6,,1.2,0,0,2295.7,,release run of 44e1338: 5 of 28 steps fail; slice and root SIGNOFF PASS; handoff PASS (slice views and pin table as release 1.0); top fails slack (cmd_data[35]) electrical (slew 0.637 ns) and record; flat hold +0.7 ps at FF; flat setup -186.5 ps; check-targets-root on the release 1.0 status pin rule
+036,top,54d3c1a,route,23.3,,-1.5,0,,,,min delay through every root output; 1380 hold buffers at the tree and 158 in the ECO round; sign-off stopped after slack (-28.3 ps cmd_done_ready to u_done_station) and electrical (slew 0.69 ns behind cmd_ready) failed
