@@ -20,7 +20,7 @@ Release 1.1, a smaller outline of 350.37 x 314.47 um (110,180 um2, 1.11:1, again
 | flat timing, func setup at SS and hold at FF | slack at least 0 | +10.0, +5.1 ps | +10.0, -4.3 ps (miss) | `make flat-timing` |
 | flat timing at TT, setup and hold | slack at least 0 | +160.3, +13.4 ps | +163.2, +9.5 ps | `make flat-timing-tt` |
 
-The slice's GDS (dates zeroed), LEF, Liberty at SS, TT and FF and netlist equal the digests of release 1.0, and the top's pins keep their edges, order and x positions, while the north pins move to the new north edge. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0. On the build of run 034, flat timing missed hold at FF by 4.3 ps on the root's tree bus into the station of slice 1, and the command link's pins stood one M5 pitch (0.048 um) west of release 1.0's. The release run of commit 44e1338 (run 035) centred the command link on the die's centre line, and `make handoff` then found the slice's six views and the top's whole pin table equal to release 1.0's. Its hold repair on what the root's outputs reach passed flat hold at FF (+0.7 ps) but also buffered the command link's inputs, so the top failed sign-off on setup, slew and its record, and flat setup failed too; the root's target check still held the release 1.0 rule for its status pins. Five of 28 steps failed, and release 1.1 is not signed off. Since then, the root's pin-edge rule follows the specification (commit b6340fc), and the top's flow constraints raise the hold requirement only on paths through the root's tree outputs, by each output's spread of clock-to-output at FF and 5 ps (`flow/tlbi_root/output_spread.tcl`, `constraints/tlbi_top_flow.sdc`). `signoff/pending` lists the release run and the top's record as open. Also open: the plan's placement of the stations of slices 1 and 2 in the spine above the sensor, which placement regions could not hold in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine. Run 034 records the three top builds that led here.
+The slice's GDS (dates zeroed), LEF, Liberty at SS, TT and FF and netlist equal the digests of release 1.0, and the top's pins keep their edges, order and x positions, while the north pins move to the new north edge. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0. On the build of run 034, flat timing missed hold at FF by 4.3 ps on the root's tree bus into the station of slice 1, and the command link's pins stood one M5 pitch (0.048 um) west of release 1.0's. The release run of commit 44e1338 (run 035) centred the command link on the die's centre line, and `make handoff` then found the slice's six views and the top's whole pin table equal to release 1.0's. Its hold repair on what the root's outputs reach passed flat hold at FF (+0.7 ps) but also buffered the command link's inputs, so the top failed sign-off on setup, slew and its record, and flat setup failed too; the root's target check still held the release 1.0 rule for its status pins. Five of 28 steps failed, and release 1.1 is not signed off. Since then, the root's pin-edge rule follows the specification (commit b6340fc), and the top's flow constraints raise the hold requirement only on paths through the root's tree outputs, by each output's spread of clock-to-output at FF and 5 ps (`flow/tlbi_root/output_spread.tcl`, `constraints/tlbi_top_flow.sdc`). The top of commit d6bb1d8 (run 036) passes flat timing at SS, FF and TT (hold +1.3 ps at FF), the hand-off, the target checks and the IR split, and gives SIGNOFF PASS. Its ECO round's detailed route, however, stopped on a pin with no access point and was run again in the same session, which left 2,032 router violations that sign-off's sampled DRC did not meet. The model compare also fails one row, lookup0 input hold at TT, by 3.3 ps. That build is therefore not recorded. `signoff/pending` lists the release run, the top's record, the ECO route and the model row as open. Also open: the plan's placement of the stations of slices 1 and 2 in the spine above the sensor, which placement regions could not hold in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine. Run 034 records the three top builds that led here.
 
 Release 1.0 is commit 11724bb. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 032), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 28 steps with every project check, and wrote the hand-off folder. `signoff/pending` is empty.
 
