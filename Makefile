@@ -83,7 +83,8 @@ SLICE_GP = build/flow/slice/results/asap7/tlbi_slice/base/3_3_place_gp.odb
 ROOT_SYNTH = build/flow/root/results/asap7/tlbi_root/base/1_2_yosys.v
 
 .PHONY: ci ci-function-slice ci-function-root ci-function-top ci-slice-flow ci-root-early ci-top-early
-ci: ci-slice-flow ci-root-early ci-function-slice ci-function-root ci-function-top ci-top-early four-state test-sync-late
+ci: ci-slice-flow ci-root-early ci-function-slice ci-function-root ci-function-top ci-top-early four-state test-sync-late \
+  route-drc-cases
 	@echo "ci: PASS"
 
 ci-function-slice:
@@ -120,7 +121,7 @@ SIGNOFF_STEPS = slice-views root-views signoff-slice signoff-root top-views pin-
   check-targets-slice check-targets-root check-targets-top \
   flat-timing flat-timing-tt ir-split four-state check-targets-cases scan-shift-cases flat-timing-cases \
   top-model-compare top-model-compare-cases test-sync-late-cases test-root-bench-cases \
-  proof-sync-tracker proof-sync-tracker-cases handoff handoff-cases
+  proof-sync-tracker proof-sync-tracker-cases handoff handoff-cases route-drc-cases
 SIGNOFF_JOBS ?= 4
 
 # Steps that each step waits for
@@ -184,6 +185,11 @@ signoff-root:
 	signoff run signoff/tlbi_root.toml -j $(SIGNOFF_CORES_root) $(SIGNOFF_FLAGS)
 signoff-top:
 	signoff run signoff/tlbi_top.toml -j $(SIGNOFF_CORES_top) $(SIGNOFF_FLAGS)
+
+# The ECO route's violation count (flow/common/route_drc.tcl), which ends every ECO round, on its cases
+.PHONY: route-drc-cases
+route-drc-cases:
+	tests/cases/route_drc/run.sh
 
 ir-split:
 	scripts/ir_split.py build/signoff/tlbi_top/report.json build/signoff/tlbi_slice/report.json \

@@ -98,13 +98,13 @@ slice-eco3: slice-eco2
 
 # A round runs again when its source or the ECO script is newer than its GDS
 $(call variant_results,tlbi_slice,slice,eco)/6_final.gds: $(call variant_results,tlbi_slice,slice,base)/6_1_fill.odb \
-  flow/common/eco.tcl
+  flow/common/eco.tcl flow/common/route_drc.tcl
 	$(call partition_eco,tlbi_slice,slice,base,eco)
 $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds: $(call variant_results,tlbi_slice,slice,eco)/6_final.gds \
-  flow/common/eco.tcl
+  flow/common/eco.tcl flow/common/route_drc.tcl
 	$(call partition_eco,tlbi_slice,slice,eco,eco2)
 $(call variant_results,tlbi_slice,slice,eco3)/6_final.gds: $(call variant_results,tlbi_slice,slice,eco2)/6_final.gds \
-  flow/common/eco.tcl
+  flow/common/eco.tcl flow/common/route_drc.tcl
 	$(call partition_eco,tlbi_slice,slice,eco2,eco3)
 
 # Views for the top, from the finished partition: abstract, netlist, parasitics, GDS, and a timing model a corner

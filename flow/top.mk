@@ -109,9 +109,18 @@ top-eco: top-finish
 	cp $(top_base_results)/6_1_fill.odb $(top_results)/5_route.odb
 	cp $(top_base_results)/6_1_fill.sdc $(top_results)/5_route.sdc
 	$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 run
-	test -s $(top_results)/6_1_fill.odb
+	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 ECO_ROUTE_SESSIONS=1 run
+	$(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco,$(top_results))
 	$(top_orfs) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# The ECO's detailed route, in sessions of its own (flow/common/eco_route.tcl): a session that stops on a pin
+# without an access point notes the pin's instance, and the next one routes again. Up to four sessions; the
+# last must leave a routed database, with no violation. $(1) is the flow's command, $(2) the results folder.
+eco_route = for round in 1 2 3 4; do \
+    $(1) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route$$round run || exit 1; \
+    if [ -s $(2)/6_1_fill.odb ]; then break; fi; \
+  done; \
+  test -s $(2)/6_1_fill.odb
 
 # Restart the top from one stage
 .PHONY: top-clean-synth top-clean-floorplan top-clean-place top-clean-cts top-clean-route top-clean-finish top-clean-abstracts

@@ -68,3 +68,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,top,44e1338,signoff,-50.6,,1.2,0,0,2295.7,,release run of 44e1338: 5 of 28 steps fail; slice and root SIGNOFF PASS; handoff PASS (slice views and pin table as release 1.0); top fails slack (cmd_data[35]) electrical (slew 0.637 ns) and record; flat hold +0.7 ps at FF; flat setup -186.5 ps; check-targets-root on the release 1.0 status pin rule
 036,top,54d3c1a,route,23.3,,-1.5,0,,,,min delay through every root output; 1380 hold buffers at the tree and 158 in the ECO round; sign-off stopped after slack (-28.3 ps cmd_done_ready to u_done_station) and electrical (slew 0.69 ns behind cmd_ready) failed
 036,top,d6bb1d8,eco,7.0,0.0,8.6,0,2032,2247.8,,min delay through the tree outputs alone; SIGNOFF PASS on sampled DRC but the ECO route's retry after DRT-1231 left 2032 router violations; flat timing passes (hold +1.3 ps at FF); model compare fails lookup0 TT input hold by 3.3 ps; not recorded
+037,top,d6bb1d8+,eco,7.05,0.0,8.57,0,0,2247.8,,ECO route in sessions of its own: the second session after DRT-1231 routes clean (0 violations); SIGNOFF PASS with --record; guard bands refit on run 036 (fill and lookup0 input hold +5 ps)

@@ -47,17 +47,17 @@ tlbi_top,bench_lookup_fill_rate_pct,100
 tlbi_top,bench_lookup_rate_pct,100
 tlbi_top,bench_walk_lookup_rate_pct,50
 tlbi_top,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_top,cell_area_um2,2224.41
+tlbi_top,cell_area_um2,2247.83
 tlbi_top,core_area_um2,108678
 tlbi_top,die_area_um2,110180
 tlbi_top,die_aspect_ratio,1.11415
 tlbi_top,excepted_endpoints,1058
 tlbi_top,exceptions,62
-tlbi_top,hold_slack_ns,0.006243
+tlbi_top,hold_slack_ns,0.008574
 tlbi_top,max_delays_ns,1
 tlbi_top,period_ns,1
-tlbi_top,power_mw,277.159
-tlbi_top,setup_slack_ns,0.014326
+tlbi_top,power_mw,277.128
+tlbi_top,setup_slack_ns,0.00705
 tlbi_top,synth_cells,12018
 tlbi_top,timed_endpoints,14386
-tlbi_top,wire_length_um,209442
+tlbi_top,wire_length_um,211259

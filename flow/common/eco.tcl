@@ -102,41 +102,34 @@ dict for {name net} $changed {
 }
 utl::info FLW 9601 "Rerouting [dict size $changed] nets"
 
-# Route the changed nets again. The router can stop on a pin with no access point (DRT-1231) on a net that
-# the repair did not touch, whose old wire blocks the pin next to a moved cell: take the wires off every net
-# of that pin's instance too, and route again, up to four rounds.
 global_route -end_incremental
-for {set round 1} {1} {incr round} {
-  # The error's own text is only its number, so keep the router's messages to read the pin's name
-  set route_log ""
-  # tee runs its command as a list, without substitution, so the list is built here
-  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-  if {![catch {tee -variable route_log $route} message]} {
-    break
+
+# The top routes in sessions of its own (eco_route.tcl), so that a route that stops on a pin without an access
+# point (DRT-1231) starts again from this database, not in the session that stopped: such a restart left
+# 2,032 violations in the top's run 036. The partitions' rounds have not stopped so, and route here as in
+# release 1.0, which keeps the slice's views the same.
+if {[info exists ::env(ECO_ROUTE_SESSIONS)] && $::env(ECO_ROUTE_SESSIONS) eq "1"} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_eco_grt.sdc
+} else {
+  source [file join [file dirname [info script]] route_drc.tcl]
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+  # The round ends only with a clean route
+  set violations [route_violation_count $drc_report]
+  if {$violations != 0} {
+    error "FLW-9604: the ECO route ends with $violations violations, listed in $drc_report"
   }
-  if {$round >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> blocked]} {
-    error $message
-  }
-  set inst [$block findInst [string range $blocked 0 [expr {[string last / $blocked] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "No instance for the pin $blocked that the router could not reach: $message"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  utl::warn FLW 9602 "Round $round: no access point on $blocked; took the wires off its instance's $cleared nets, routing again"
+  utl::info FLW 9605 "The ECO route ends with no violation"
+
+  # Fill and connect the supplies again
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Write the patched database. The final report extracts it and times it again.
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Write the patched database. The final report extracts it and times it again.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
