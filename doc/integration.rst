@@ -237,14 +237,14 @@ AHB-Lite         outputs  427.4       389.8        -37.6        59.4       83.9 
 
 At the inputs, the model is 35 to 46 ps optimistic in setup and up to 20 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the build of run 027, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 24 to 55 ps pessimistic in setup and 22 to 37 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
 
-You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the builds of runs 027 and 029 (release 1.0) and run 034 (release 1.1), whichever is largest, so that the model less its band reads at least 1 ps less slack than flat timing. A band taken from one build alone failed by up to 3 ps on the other, because the top's placement moves the optimism. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
+You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the builds of runs 027 and 029 (release 1.0) and runs 034 and 036 (release 1.1), whichever is largest, so that the model less its band reads at least 1 ps less slack than flat timing. A band taken from one build alone failed by up to 3 ps on the other, because the top's placement moves the optimism. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at SS   inputs, hold at FF   outputs, hold at FF
 ===============  ====================  ===================  ====================
 command link     50 ps                 25 ps                35 ps
 SYNC completion  50 ps                 25 ps                30 ps
-fill             55 ps                 20 ps                30 ps
+fill             55 ps                 25 ps                30 ps
 lookup 0         50 ps                 20 ps                45 ps
 lookup 1         50 ps                 25 ps                40 ps
 lookup 2         50 ps                 25 ps                45 ps
@@ -252,7 +252,7 @@ lookup 3         55 ps                 25 ps                45 ps
 AHB-Lite         50 ps                 5 ps                 30 ps
 ===============  ====================  ===================  ====================
 
-The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The command link, for example, has 33.7 ps of setup slack at SS in flat timing, 72.5 ps through the model and 22.5 ps through the model less its 50 ps band.
+The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The build of run 036, with hold buffers on the root's tree bus, raised the fill group's input hold from 20 to 25 ps (19.5 ps of optimism). The command link, for example, has 33.7 ps of setup slack at SS in flat timing, 72.5 ps through the model and 22.5 ps through the model less its 50 ps band.
 
 Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 034, flat timing at TT has +163.2 ps of setup slack and +9.5 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
 
@@ -277,15 +277,15 @@ AHB-Lite         inputs   165.1       201.9        +36.9        28.9       31.0 
 AHB-Lite         outputs  490.6       463.6        -27.0        82.4       114.2       +31.8
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The model errs in the same directions at TT as at SS and FF. It is 26 to 37 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 29 ps optimistic at the inputs and 29 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029 and 034, which ``flow/tlbi_top/model_margins.tcl`` also holds. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``. 
+The model errs in the same directions at TT as at SS and FF. It is 26 to 37 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 29 ps optimistic at the inputs and 29 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029, 034 and 036, which ``flow/tlbi_top/model_margins.tcl`` also holds. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup 0 (28.3 ps) from 25 to 30 ps. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
 ===============  ====================  ===================  ====================
 command link     40 ps                 25 ps                45 ps
 SYNC completion  40 ps                 30 ps                40 ps
-fill             45 ps                 25 ps                45 ps
-lookup 0         45 ps                 25 ps                55 ps
+fill             45 ps                 30 ps                45 ps
+lookup 0         45 ps                 30 ps                55 ps
 lookup 1         40 ps                 30 ps                50 ps
 lookup 2         45 ps                 30 ps                55 ps
 lookup 3         45 ps                 30 ps                55 ps

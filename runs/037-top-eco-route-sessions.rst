@@ -38,8 +38,22 @@ The ECO round, both route sessions and the final report took about 6 minutes.
      - result
    * - ``signoff run signoff/tlbi_top.toml -j 12 --record``
      - SIGNOFF PASS, 29 checks, goals 7 of 7: setup +7.05 ps at SS, hold +8.57 ps at FF, cell area 2,247.8 um2, wire 211,259 um, power 277.13 mW, die 110,180 um2 at 1.114:1; DRC 0 violations. These figures are now in ``runs/signoff.csv``
-   * - ``make pin-order``, ``make check-targets-top``, ``make scan-shift-top``
+   * - ``make flat-timing``
+     - PASS: func setup +10.0 ps at SS (inside slice 0), hold +1.3 ps at FF, worst ``u_root/u_sync_tracker/done_id[13]`` to ``u_done_station/skid_data[13]``; shift passes
+   * - ``make flat-timing-tt``
+     - PASS: setup +173.5 ps, hold +14.1 ps
+   * - ``make top-model-compare``
+     - PASS with the bands below: 64 rows, 0 failures; lookup0 input hold at TT 28.3 ps of optimism against 30, fill input hold 19.5 ps at FF against 25 and 25.0 ps at TT against 30
+   * - ``make handoff``
+     - PASS: the slice's six views and the top's pin table equal release 1.0's
+   * - ``make ir-split``
+     - PASS: top 1.40%, with the root 1.73%, with a slice 1.63%
+   * - ``make pin-order``, ``make check-targets-top``, ``make check-targets-root``, ``make scan-shift-top``
      - PASS
+   * - ``make check-targets-cases``, ``make top-model-compare-cases``, ``make handoff-cases``, ``make route-drc-cases``
+     - PASS (26 target cases)
+   * - ``.ci/run`` in a fresh clone of d3e5228
+     - ci: PASS
 
 Guard bands
 -----------
@@ -49,4 +63,4 @@ Run 036's model compare failed one row, lookup0 input hold at TT (28.3 ps of opt
 What follows
 ------------
 
-The release run of the commit that carries this change, from a fresh clone with an empty build folder.
+The release run, once from a fresh clone of the release commit with an empty build folder. It takes about 3 h 35 min on this machine, and was not started in this session because it could not end inside it.

@@ -4,21 +4,23 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-Release 1.1, a smaller outline of 350.37 x 314.47 um (110,180 um2, 1.11:1, against 116,802 um2 in release 1.0), is built but not yet released. The root is hardened again in a wide, low shape over slices 1 and 2, and the top has a new floorplan with the bump lattice fixed to the die's south-west corner. In run 034, every level was built from an empty build folder and gave SIGNOFF PASS with `--record`, the top with its goal of at most 110,500 um2, and the slice's views equal release 1.0's. Two project checks fail on that build (flat hold at FF and the top's pin table in the hand-off), so release 1.1 is not signed off. The release run, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of one commit, has not been run for release 1.1, so release 1.0 below is still the release, and the picture above is the release 1.1 top of run 034.
+Release 1.1, a smaller outline of 350.37 x 314.47 um (110,180 um2, 1.11:1, against 116,802 um2 in release 1.0), is built but not yet released. The root is hardened again in a wide, low shape over slices 1 and 2, and the top has a new floorplan with the bump lattice fixed to the die's south-west corner. The top of commit d3e5228 (run 037, on the partition views of run 035) gives SIGNOFF PASS with `--record` and its goal of at most 110,500 um2, and passes flat timing at SS, FF and TT, the model compare, the hand-off (the slice's views and the top's pin table equal release 1.0's), the target checks, scan shift and the IR split. The release run, `make signoff SIGNOFF_FLAGS=--release` once from a fresh clone of one commit, has not yet passed for release 1.1, so release 1.0 below is still the release. The picture above is the release 1.1 top of run 037.
 
-## Release 1.1 (run 034, not yet released)
+## Release 1.1 (run 037, not yet released)
 
-| target | limit | release 1.0 (run 032) | release 1.1 build (run 034) | from |
+The slice and root figures are their sign-off runs in run 035, whose partition views the top of run 037 was built on.
+
+| target | limit | release 1.0 (run 032) | release 1.1 build (runs 035 and 037) | from |
 |---|---|---|---|---|
 | die area and aspect | goal at most 110,500 um2; at most 1.25:1 | 116,802 um2, 1.05:1 | 110,180 um2, 1.11:1 | sign-off goals |
-| setup at SS, slice, root, top | slack at least 0 | +10.0, +144.2, +29.6 ps | +10.0, +195.0, +14.3 ps | sign-off |
-| hold at FF, slice, root, top | slack at least 0 | +4.8, +4.4, +10.4 ps | +4.8, +7.1, +6.2 ps | sign-off |
+| setup at SS, slice, root, top | slack at least 0 | +10.0, +144.2, +29.6 ps | +10.0, +195.0, +7.0 ps | sign-off |
+| hold at FF, slice, root, top | slack at least 0 | +4.8, +4.4, +10.4 ps | +4.8, +7.1, +8.6 ps | sign-off |
 | static IR, top grid (VDD, VSS, VDDA, VSSA) | 1.5% | 1.37%, 1.24%, 0.83%, 0.76% | 1.40%, 1.24%, 0.99%, 0.74% | sign-off |
 | static IR, summed with the root and with a slice | 2% | 1.71%, 1.61% | 1.73%, 1.63% | `make ir-split` |
 | channels, M7 kept free, SLVT at the top | 12 um, a third, 32% | 11.8 um, 34.2%, 0% | 11.8 um, 34.2%, 0% | `make check-targets-top` |
-| top's power at TT | recorded | 277.44 mW | 277.16 mW | sign-off |
-| flat timing, func setup at SS and hold at FF | slack at least 0 | +10.0, +5.1 ps | +10.0, -4.3 ps (miss) | `make flat-timing` |
-| flat timing at TT, setup and hold | slack at least 0 | +160.3, +13.4 ps | +163.2, +9.5 ps | `make flat-timing-tt` |
+| top's power at TT | recorded | 277.44 mW | 277.13 mW | sign-off |
+| flat timing, func setup at SS and hold at FF | slack at least 0 | +10.0, +5.1 ps | +10.0, +1.3 ps | `make flat-timing` |
+| flat timing at TT, setup and hold | slack at least 0 | +160.3, +13.4 ps | +173.5, +14.1 ps | `make flat-timing-tt` |
 
 The slice's GDS (dates zeroed), LEF, Liberty at SS, TT and FF and netlist equal the digests of release 1.0, and the top's pins keep their edges, order and x positions, while the north pins move to the new north edge. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0. On the build of run 034, flat timing missed hold at FF by 4.3 ps on the root's tree bus into the station of slice 1, and the command link's pins stood one M5 pitch (0.048 um) west of release 1.0's. The release run of commit 44e1338 (run 035) centred the command link on the die's centre line, and `make handoff` then found the slice's six views and the top's whole pin table equal to release 1.0's. Its hold repair on what the root's outputs reach passed flat hold at FF (+0.7 ps) but also buffered the command link's inputs, so the top failed sign-off on setup, slew and its record, and flat setup failed too; the root's target check still held the release 1.0 rule for its status pins. Five of 28 steps failed, and release 1.1 is not signed off. Since then, the root's pin-edge rule follows the specification (commit b6340fc), and the top's flow constraints raise the hold requirement only on paths through the root's tree outputs, by each output's spread of clock-to-output at FF and 5 ps (`flow/tlbi_root/output_spread.tcl`, `constraints/tlbi_top_flow.sdc`). The top of commit d6bb1d8 (run 036) passes flat timing at SS, FF and TT (hold +1.3 ps at FF), the hand-off, the target checks and the IR split, and gives SIGNOFF PASS. Its ECO round's detailed route, however, stopped on a pin with no access point and was run again in the same session, which left 2,032 router violations that sign-off's sampled DRC did not meet, so that build was not recorded. The top's ECO round now routes in sessions of its own (`flow/common/eco_route.tcl`): a session that stops on such a pin notes the pin's instance, and the next session takes the wires off that instance's nets and routes from the database written after global routing. Every ECO round, the partitions' too, ends only when the router's report lists no violation (`flow/common/route_drc.tcl`, with `make route-drc-cases`). On the same repair, the second session routed the top clean (run 037), and the model's guard bands were refitted by their rule on run 036's build, which raised three input-hold bands by 5 ps. Also open: the plan's placement of the stations of slices 1 and 2 in the spine above the sensor, which placement regions could not hold in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine. Run 034 records the three top builds that led here.
 
@@ -125,7 +127,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb and 3132ead, the last in 11.9 minutes with an empty HOME while a top build ran beside it.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead and d3e5228, the last in about 11 minutes with an empty HOME while flat timing ran beside it. It also runs `make route-drc-cases`.
 
 ## Documents
 
