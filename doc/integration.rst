@@ -6,20 +6,20 @@ The subsystem is delivered as the hardened block ``tlbi_top``, 350.37 x 314.47 u
 Changes from release 1.0
 ------------------------
 
-Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's edge and order, and every pin's x position but the command link's. A chip plan that placed release 1.0 changes in these points:
+Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's edge, order and x position. A chip plan that placed release 1.0 changes in these points:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.0 (run 032)
-     - release 1.1 (run 034)
+     - release 1.1 (run 037)
    * - outline
      - 350.37 x 333.37 um, 116,802 um2
      - 350.37 x 314.47 um, 110,180 um2
    * - north pins
      - y = 333.37 um
-     - y = 314.47 um, x unchanged but the command link's, 0.048 um west
+     - y = 314.47 um, x unchanged
    * - VDD and VSS bump sites
      - lattice of 40 um columns and 20 um rows from (35.184, 16.685) um
      - the same sites, less the row at 316.685 um, which lies beyond the new north edge
@@ -34,10 +34,10 @@ Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's ed
      - at the die's centre, 137.16 to 177.16 um in y
    * - ``clk`` insertion at SS
      - 463.0 to 518.8 ps
-     - 451.3 to 493.4 ps
+     - 459.5 to 521.3 ps
    * - ``hclk`` and ``ref_clk`` insertion at SS
      - 129.5 to 137.7 ps, 172.8 to 195.8 ps
-     - 226.7 to 250.1 ps, 257.6 to 277.6 ps
+     - 215.1 to 240.8 ps, 264.5 to 281.9 ps
 
 Both analog bumps take sites that carried VDD and VSS in release 1.0, and the release 1.0 analog sites carry VDD and VSS again, so the bump map changes at these four sites. The timing models are written again from the new build, so their arcs change with the clock insertion above, and the guard bands under "Timing model against flat timing" are fitted to it. The models' ports, clocks and functional constraints are unchanged.
 
@@ -90,7 +90,7 @@ Every timing model is written from the level's routed netlist and parasitics at 
 Pin order
 ---------
 
-Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 034. The north pins now stand on the north edge at y = 314.47 um. Every x position is that of release 1.0 but those of the command link (``cmd_*`` and ``cmd_done_*``), which stand 0.048 um (one M5 pitch) further west in run 034, for example 153.95 um for ``cmd_done_valid`` against 154.00 um.
+Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 037. The north pins now stand on the north edge at y = 314.47 um. Every x position is that of release 1.0, as ``make handoff`` finds by comparing the whole pin table.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ Every signal pin of the top is on M5, on the north or the south edge. Within eac
    * - north
      - command link
      - ``cmd_done_valid``, ``cmd_done_ready``, ``cmd_done_id``, ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-     - 153.95 to 196.28
+     - 154.00 to 196.33
    * - north
      - fill port
      - ``fill_valid``, ``fill_ready``, ``fill_slice``, ``fill_data``
@@ -150,20 +150,20 @@ Clocks and budgets
      - skew at SS
    * - ``clk``
      - 1.0 ns
-     - 451.3 to 493.4 ps, mean 460.5 ps
-     - 42.1 ps
+     - 459.5 to 521.3 ps, mean 472.6 ps
+     - 61.8 ps
    * - ``hclk``
      - 1.0 ns, asynchronous to ``clk``
-     - 226.7 to 250.1 ps
-     - 23.4 ps
+     - 215.1 to 240.8 ps
+     - 25.7 ps
    * - ``ref_clk``
      - 10 ns, asynchronous to ``clk``
-     - 257.6 to 277.6 ps
-     - 20.1 ps
+     - 264.5 to 281.9 ps
+     - 17.4 ps
 
-The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 034. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
+The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 037. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
 
-The budgets count from the mean clock arrival of the port registers. The top's port registers stand at most 32.8 ps from that mean at SS (at most 50 ps is allowed), so the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the mean arrival above. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock.
+The budgets count from the mean clock arrival of the port registers. The top's port registers stand at most 48.7 ps from that mean at SS (at most 50 ps is allowed), so the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the mean arrival above. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -212,30 +212,30 @@ Timing model against flat timing
 
 The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib``, ``tlbi_top_tt.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS, the worst hold slack at FF and both at TT of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing`` and ``make flat-timing-tt``, which write them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS``, ``MODEL_FLAT`` and ``MODEL_FLAT_TT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
-The table gives the result for the views and sign-off outputs of the release 1.1 build (run 034). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
+The table gives the result for the views and sign-off outputs of the release 1.1 build (run 037). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
-command link     inputs   33.7        72.5         +38.8        21.1       40.8        +19.7
-command link     outputs  248.5       222.1        -26.4        80.2       102.7       +22.5
-SYNC completion  inputs   31.6        67.9         +36.3        30.0       49.9        +19.9
-SYNC completion  outputs  200.6       176.1        -24.6        82.3       104.6       +22.2
-fill             inputs   182.0       216.8        +34.7        21.9       39.4        +17.5
-fill             outputs  283.3       258.8        -24.6        86.0       108.6       +22.6
-lookup 0         inputs   58.8        101.9        +43.1        29.6       47.4        +17.8
-lookup 0         outputs  277.1       222.9        -54.2        68.3       103.0       +34.8
-lookup 1         inputs   69.7        112.9        +43.2        24.2       43.4        +19.2
-lookup 1         outputs  264.5       211.0        -53.5        77.3       111.6       +34.4
-lookup 2         inputs   45.2        90.5         +45.3        15.6       34.9        +19.3
-lookup 2         outputs  260.8       206.0        -54.8        89.4       125.6       +36.2
-lookup 3         inputs   39.6        84.6         +45.0        19.3       38.9        +19.6
-lookup 3         outputs  266.2       211.8        -54.4        85.2       121.2       +36.0
-AHB-Lite         inputs   16.1        61.5         +45.4        15.6       17.8        +2.2
-AHB-Lite         outputs  427.4       389.8        -37.6        59.4       83.9        +24.5
+command link     inputs   34.1        73.3         +39.3        13.8       32.9        +19.0
+command link     outputs  231.9       205.3        -26.6        92.9       114.8       +22.0
+SYNC completion  inputs   48.5        87.5         +39.0        22.8       43.8        +21.0
+SYNC completion  outputs  153.1       128.1        -25.0        98.7       121.8       +23.1
+fill             inputs   176.6       212.6        +36.1        17.0       36.6        +19.5
+fill             outputs  261.6       236.7        -25.0        104.7      125.7       +21.0
+lookup 0         inputs   48.2        94.5         +46.2        26.1       45.0        +18.8
+lookup 0         outputs  257.1       202.2        -54.9        80.7       115.8       +35.1
+lookup 1         inputs   66.2        110.2        +43.9        20.4       38.8        +18.4
+lookup 1         outputs  268.2       213.9        -54.2        76.7       111.3       +34.6
+lookup 2         inputs   55.0        98.8         +43.8        23.0       41.5        +18.5
+lookup 2         outputs  281.2       225.9        -55.3        77.7       113.9       +36.1
+lookup 3         inputs   58.2        102.1        +43.9        18.9       38.2        +19.4
+lookup 3         outputs  276.6       221.7        -54.9        81.6       117.6       +36.0
+AHB-Lite         inputs   19.3        63.4         +44.1        10.7       11.8        +1.1
+AHB-Lite         outputs  417.1       380.1        -36.9        59.8       86.3        +26.5
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-At the inputs, the model is 35 to 46 ps optimistic in setup and up to 20 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the build of run 027, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 24 to 55 ps pessimistic in setup and 22 to 37 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
+At the inputs, the model is 36 to 46 ps optimistic in setup and up to 21 ps in hold. Its check arcs are written without the top's 5% OCV, and a derate that the chip sets on the subsystem's cell reaches the model's delay arcs but not its check arcs. In a diagnostic session on the build of run 027, timed once more with the derates left out on both sides, the inputs agreed within 15 ps. Writing the model from constraints that keep the derates gives the same Liberty file, byte for byte, because ``write_timing_model`` leaves derates out. At the outputs, the model is 25 to 55 ps pessimistic in setup and 21 to 36 ps optimistic in hold, because each clock-to-output arc holds a single delay, at or above the late path inside the top, which the chip then also reads for hold.
 
 You must therefore keep the guard bands below at the subsystem's pins when you time the chip with the model, for example as extra input delay on the subsystem's inputs and as an extra hold requirement on its outputs. Each band is the model's optimism, rounded up to a multiple of 5 ps with at least 1 ps to spare, on the builds of runs 027 and 029 (release 1.0) and runs 034 and 036 (release 1.1), whichever is largest, so that the model less its band reads at least 1 ps less slack than flat timing. A band taken from one build alone failed by up to 3 ps on the other, because the top's placement moves the optimism. Output setup needs no band, because the model is pessimistic there. ``flow/tlbi_top/model_margins.tcl`` holds the same figures for the check. The bands were measured at SS for setup and at FF for hold.
 
@@ -252,32 +252,32 @@ lookup 3         55 ps                 25 ps                45 ps
 AHB-Lite         50 ps                 5 ps                 30 ps
 ===============  ====================  ===================  ====================
 
-The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The build of run 036, with hold buffers on the root's tree bus, raised the fill group's input hold from 20 to 25 ps (19.5 ps of optimism). The command link, for example, has 33.7 ps of setup slack at SS in flat timing, 72.5 ps through the model and 22.5 ps through the model less its 50 ps band.
+The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The build of run 036, with hold buffers on the root's tree bus, raised the fill group's input hold from 20 to 25 ps (19.5 ps of optimism). The command link, for example, has 34.1 ps of setup slack at SS in flat timing (run 037), 73.3 ps through the model and 23.3 ps through the model less its 50 ps band.
 
-Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 034, flat timing at TT has +163.2 ps of setup slack and +9.5 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
+Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 037, flat timing at TT has +173.5 ps of setup slack and +14.1 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
-command link     inputs   173.2       202.2        +29.0        44.0       66.8        +22.8
-command link     outputs  293.1       275.9        -17.2        100.3      129.7       +29.4
-SYNC completion  inputs   163.2       190.4        +27.3        63.3       88.7        +25.4
-SYNC completion  outputs  269.4       253.5        -15.9        107.2      136.8       +29.5
-fill             inputs   288.3       314.2        +25.9        41.6       63.8        +22.2
-fill             outputs  364.4       348.6        -15.9        117.5      147.9       +30.3
-lookup 0         inputs   196.5       229.7        +33.2        59.6       82.9        +23.3
-lookup 0         outputs  356.4       321.4        -35.1        91.8       136.9       +45.2
-lookup 1         inputs   206.0       239.3        +33.3        51.9       79.3        +27.4
-lookup 1         outputs  345.5       311.0        -34.5        101.7      146.4       +44.7
-lookup 2         inputs   196.9       232.2        +35.3        41.0       69.2        +28.2
-lookup 2         outputs  335.0       299.4        -35.6        110.5      157.2       +46.7
-lookup 3         inputs   192.4       227.2        +34.8        45.6       74.1        +28.5
-lookup 3         outputs  339.5       304.4        -35.0        105.6      152.1       +46.5
-AHB-Lite         inputs   165.1       201.9        +36.9        28.9       31.0        +2.1
-AHB-Lite         outputs  490.6       463.6        -27.0        82.4       114.2       +31.8
+command link     inputs   173.6       201.7        +28.2        31.6       55.0        +23.4
+command link     outputs  278.6       261.4        -17.2        115.6      144.4       +28.8
+SYNC completion  inputs   176.2       205.2        +29.0        50.2       76.5        +26.2
+SYNC completion  outputs  232.6       216.5        -16.1        126.1      157.0       +30.9
+fill             inputs   287.4       314.0        +26.6        35.0       60.0        +25.0
+fill             outputs  344.9       328.9        -16.1        138.4      166.3       +27.9
+lookup 0         inputs   192.7       227.9        +35.2        44.2       72.5        +28.3
+lookup 0         outputs  340.2       304.9        -35.4        108.1      153.7       +45.6
+lookup 1         inputs   204.6       238.2        +33.6        48.6       72.5        +23.9
+lookup 1         outputs  347.0       312.2        -34.8        101.8      146.8       +45.0
+lookup 2         inputs   201.3       235.3        +34.0        54.6       81.1        +26.5
+lookup 2         outputs  350.6       314.8        -35.8        98.0       144.7       +46.8
+lookup 3         inputs   204.9       238.8        +33.9        50.1       77.6        +27.4
+lookup 3         outputs  346.0       310.8        -35.2        101.8      148.2       +46.5
+AHB-Lite         inputs   173.9       209.6        +35.7        29.3       31.0        +1.7
+AHB-Lite         outputs  480.4       453.6        -26.8        80.2       113.9       +33.7
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The model errs in the same directions at TT as at SS and FF. It is 26 to 37 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 29 ps optimistic at the inputs and 29 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029, 034 and 036, which ``flow/tlbi_top/model_margins.tcl`` also holds. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup 0 (28.3 ps) from 25 to 30 ps. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``.
+The model errs in the same directions at TT as at SS and FF. It is 27 to 36 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 28 ps optimistic at the inputs and 28 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029, 034 and 036, which ``flow/tlbi_top/model_margins.tcl`` also holds. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup 0 (28.3 ps) from 25 to 30 ps. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
@@ -295,11 +295,11 @@ AHB-Lite         40 ps                 10 ps                35 ps
 Power and layers
 ----------------
 
-The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 034. M8 and M9 carry only power. VDD and VSS bump sites stand on a lattice of 40 um columns and 20 um rows, with the rails alternating, so that each rail has a 40 um pitch. The lattice is fixed to the die's south-west corner: its first column is at x = 35.184 um and its first row at y = 16.685 um, and a site carries VDD where its column and row numbers, counted from 0, add up to an even number. The columns fall over the channels between slices 0 and 1 and between slices 2 and 3.
+The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 037. M8 and M9 carry only power. VDD and VSS bump sites stand on a lattice of 40 um columns and 20 um rows, with the rails alternating, so that each rail has a 40 um pitch. The lattice is fixed to the die's south-west corner: its first column is at x = 35.184 um and its first row at y = 16.685 um, and a site carries VDD where its column and row numbers, counted from 0, add up to an even number. The columns fall over the channels between slices 0 and 1 and between slices 2 and 3.
 
 The sensor's VDDA and VSSA take the two sites of the lattice row nearest the sensor's centre that lie either side of the die's centre line, VDDA at (155.184, 156.685) um and VSSA at (195.184, 156.685) um. They run on their own M9 and M8 stripes, cut out of the core mesh. They must stay on their own bumps and must not be tied to VDD or VSS in the chip. The sensor draws 1.5 mA from VDDA.
 
-The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 034, with the SRAMs at 4 mW and the register files at 2 mW each.
+The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 037 for the top and of run 035 for the partitions, with the SRAMs at 4 mW and the register files at 2 mW each.
 
 .. list-table::
    :header-rows: 1
