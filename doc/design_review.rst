@@ -101,7 +101,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - With the pins' x positions kept and a 2 um north edge, the command and fill pins stand over the root with no rows under them, and the command stage lands 78 to 120 um away, which costs more than the command link's +69.9 ps.
      - serious
      - The 8.2 um strip under the north pins stays, and the command and fill stages are placed in it under their pins.
-     - ``make flat-timing`` and ``make flat-timing-tt``, with every input group's setup and hold against release 1.0 (run 034)
+     - ``make flat-timing`` and ``make flat-timing-tt``, with every input group's setup and hold against release 1.0 (runs 034 and 037)
    * - A3
      - The fill buses of slices 1 and 2 crossing the root on M7 inside the mesh's bands would take the reserved third of M7, of which release 1.0 keeps 34.2% free.
      - serious
