@@ -96,24 +96,24 @@ The plan was reviewed before any design work by readers who had no part in it an
      - A root 187 um wide covers every north pin of slices 1 and 2. A 6 um gap between the root and the slices lies inside the top's 5 um row halo, so it holds no station or repeater, while the shared tree bus and the credit nets of four slices must run in it.
      - serious
      - The gap stays 11.8 um. The root's tree bus leaves the middle of its south edge, and each slice's credit and acknowledgement ports sit nearest that slice. The stations are placed by the placer, because placement regions for them failed in this OpenROAD.
-     - global route of the new top with overflow by layer (runs 033 and 034), ``make check-targets-top``
+     - global route of the new top with overflow by layer (runs 033 and 034), ``make check-targets-top`` (release run 038)
    * - A2
      - With the pins' x positions kept and a 2 um north edge, the command and fill pins stand over the root with no rows under them, and the command stage lands 78 to 120 um away, which costs more than the command link's +69.9 ps.
      - serious
      - The 8.2 um strip under the north pins stays, and the command and fill stages are placed in it under their pins.
-     - ``make flat-timing`` and ``make flat-timing-tt``, with every input group's setup and hold against release 1.0 (runs 034 and 037)
+     - ``make flat-timing`` and ``make flat-timing-tt``, with every input group's setup and hold against release 1.0 (runs 034, 037 and release run 038)
    * - A3
      - The fill buses of slices 1 and 2 crossing the root on M7 inside the mesh's bands would take the reserved third of M7, of which release 1.0 keeps 34.2% free.
      - serious
      - The band blockages stay. Signals cross the root on M7 between the bands only.
-     - ``make check-targets-top`` (M7 share and signal pieces in the bands)
+     - ``make check-targets-top`` (M7 share and signal pieces in the bands, release run 038)
    * - A4
      - A bump lattice anchored to the die's centre moves every VDD and VSS bump when the die loses 18.8 um of height, and the old VDDA pad site lands on core straps.
      - serious
      - The lattice is fixed to the die's south-west corner. VDDA and VSSA take the two sites of the lattice row nearest the sensor's centre, and the integration notes list their sites.
-     - ``signoff`` grid, ir and lvs at the top, ``make ir-split``
+     - ``signoff`` grid, ir and lvs at the top, ``make ir-split`` (release run 038)
    * - A5
      - A goal of 106,500 or 108,000 um2 needs the 6 um gap and 2 um edge of A1 and A2, so it could never pass on a band that routes.
      - minor
      - The root's core is 192.02 x 36.45 um, and the top's sign-off carries the goal of at most 110,500 um2 beside the locked outline goals.
-     - ``signoff`` goals at the top, derivation of the outline in the specification under "Floorplan"
+     - ``signoff`` goals at the top (7 of 7 in release run 038), derivation of the outline in the specification under "Floorplan"

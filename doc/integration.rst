@@ -13,7 +13,7 @@ Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's ed
 
    * - item
      - release 1.0 (run 032)
-     - release 1.1 (run 037)
+     - release 1.1 (run 038)
    * - outline
      - 350.37 x 333.37 um, 116,802 um2
      - 350.37 x 314.47 um, 110,180 um2
@@ -44,7 +44,7 @@ Both analog bumps take sites that carried VDD and VSS in release 1.0, and the re
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release run (run 032) it gathers 44 files of 506 MB in about a minute. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
+``make handoff`` gathers the views of every level into ``build/handoff``, with one folder for each of ``tlbi_slice``, ``tlbi_root``, ``tlbi_top`` and ``thermal_droop_sensor``, and lists every file with its size in ``build/handoff/MANIFEST``. Every view of the three levels comes from its final routed database. Most are copied from ``build/views/NAME``, where ``make slice-views root-views top-views`` and ``make pin-order`` write them, and the partitions' constraints by mode are written from their final databases by ``make handoff`` itself. It fails, and writes no manifest, when any view is missing or empty. In the release 1.1 run (run 038) it gathers 44 files of 497 MB in about two minutes. It runs no flow stage, so you can run it alone after a build, and ``make signoff`` runs it as one of its steps. ``make handoff-cases`` removes or empties one view in a linked copy of the inputs and checks that the collection then fails.
 
 Each line of the manifest gives a view's size, its SHA-256 digest and its path. ``scripts/view_digest.py`` computes the digest, and for a GDS file it zeroes the dates of the BGNLIB and BGNSTR records first, so that two writes of the same layout give the same digest. You can run it on any view to check a copy.
 
@@ -90,7 +90,7 @@ Every timing model is written from the level's routed netlist and parasitics at 
 Pin order
 ---------
 
-Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 037. The north pins now stand on the north edge at y = 314.47 um. Every x position is that of release 1.0, as ``make handoff`` finds by comparing the whole pin table.
+Every signal pin of the top is on M5, on the north or the south edge. Within each bus, bit 0 is furthest west and the bits follow in order at a pitch of 0.288 um. The table gives each group from west to east, as ``make pin-order`` reports it for run 038. The north pins now stand on the north edge at y = 314.47 um. Every x position is that of release 1.0, as ``make handoff`` finds by comparing the whole pin table.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ Clocks and budgets
      - 264.5 to 281.9 ps
      - 17.4 ps
 
-The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 037. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
+The insertion delays are the clock arrivals at the top's own registers, from the target check on the routed top of run 038. The top's tree allows for the insertion delay that each partition's timing view gives at its clock pin, so the partitions' registers stand within the same range. In scan shift every clock runs at 100 MHz.
 
 The budgets count from the mean clock arrival of the port registers. The top's port registers stand at most 48.7 ps from that mean at SS (at most 50 ps is allowed), so the chip's clock tree should balance the subsystem's ``clk`` pin against the chip's own registers by the mean arrival above. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock.
 
@@ -212,7 +212,7 @@ Timing model against flat timing
 
 The top's timing model lets you time the subsystem as one cell, and ``make top-model-compare`` measures how far you can trust it at the pins. It places ``tlbi_top_ss.lib``, ``tlbi_top_tt.lib`` and ``tlbi_top_ff.lib`` in turn as the only cell of a wrapper netlist and times it in sta under the top's functional constraints, with the same input and output delays, input drivers, output loads and derates. The budgets count from the mean clock arrival at the registers, which the model does not carry, so the wrapper's outside clocks stand at the arrival of the register from which flat timing counted the budgets, the late arrival for setup and the early one for hold, as in flat timing. The check takes the worst setup slack at SS, the worst hold slack at FF and both at TT of each port group, inputs and outputs apart, and compares them with the same figures from ``make flat-timing`` and ``make flat-timing-tt``, which write them to ``boundary.rpt`` in the folder of each ``func`` run. It fails when the model reads more slack than flat timing by more than the guard band below, or when a group has no figure on either side. ``MODEL_VIEWS``, ``MODEL_FLAT`` and ``MODEL_FLAT_TT`` point the check at the views and flat reports of another build, and ``make top-model-compare-cases`` runs it on the bad inputs on which it must fail.
 
-The table gives the result for the views and sign-off outputs of the release 1.1 build (run 037). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
+The table gives the result for the views and sign-off outputs of the release 1.1 run (run 038). Slack is in ps, setup at SS and hold at FF, and a positive difference means that the model is optimistic.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
@@ -252,9 +252,9 @@ lookup 3         55 ps                 25 ps                45 ps
 AHB-Lite         50 ps                 5 ps                 30 ps
 ===============  ====================  ===================  ====================
 
-The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The build of run 036, with hold buffers on the root's tree bus, raised the fill group's input hold from 20 to 25 ps (19.5 ps of optimism). The command link, for example, has 34.1 ps of setup slack at SS in flat timing (run 037), 73.3 ps through the model and 23.3 ps through the model less its 50 ps band.
+The bands of release 1.0 failed on the build of run 034 in the input hold of seven groups, by up to 5 ps, and in the AHB-Lite input setup and output hold, so those bands were raised. The build of run 036, with hold buffers on the root's tree bus, raised the fill group's input hold from 20 to 25 ps (19.5 ps of optimism). The command link, for example, has 34.1 ps of setup slack at SS in flat timing (run 038), 73.3 ps through the model and 23.3 ps through the model less its 50 ps band.
 
-Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 037, flat timing at TT has +173.5 ps of setup slack and +14.1 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
+Sign-off covers SS and FF alone, so flat timing at TT (``make flat-timing-tt``, into ``build/flat_tt``) is run only for this comparison. It reads the TT Liberty of the cells and the TT parasitics that sign-off extracted at every level, which equal the SS ones because the kit has one set of extraction rules. In run 038, flat timing at TT has +173.5 ps of setup slack and +14.1 ps of hold slack. The table gives the TT comparison of that run. Slack is in ps, setup and hold both at TT.
 
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 group            ports    setup flat  setup model  difference   hold flat  hold model  difference
@@ -295,11 +295,11 @@ AHB-Lite         40 ps                 10 ps                35 ps
 Power and layers
 ----------------
 
-The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 037. M8 and M9 carry only power. VDD and VSS bump sites stand on a lattice of 40 um columns and 20 um rows, with the rails alternating, so that each rail has a 40 um pitch. The lattice is fixed to the die's south-west corner: its first column is at x = 35.184 um and its first row at y = 16.685 um, and a site carries VDD where its column and row numbers, counted from 0, add up to an even number. The columns fall over the channels between slices 0 and 1 and between slices 2 and 3.
+The subsystem uses M1 to M7 for signals. In M7, the first 10 um of every 30 um is blocked over the whole die, which leaves 34.2% of the M7 tracks free for the chip mesh in run 038. M8 and M9 carry only power. VDD and VSS bump sites stand on a lattice of 40 um columns and 20 um rows, with the rails alternating, so that each rail has a 40 um pitch. The lattice is fixed to the die's south-west corner: its first column is at x = 35.184 um and its first row at y = 16.685 um, and a site carries VDD where its column and row numbers, counted from 0, add up to an even number. The columns fall over the channels between slices 0 and 1 and between slices 2 and 3.
 
 The sensor's VDDA and VSSA take the two sites of the lattice row nearest the sensor's centre that lie either side of the die's centre line, VDDA at (155.184, 156.685) um and VSSA at (195.184, 156.685) um. They run on their own M9 and M8 stripes, cut out of the core mesh. They must stay on their own bumps and must not be tied to VDD or VSS in the chip. The sensor draws 1.5 mA from VDDA.
 
-The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 037 for the top and of run 035 for the partitions, with the SRAMs at 4 mW and the register files at 2 mW each.
+The static IR limit of 2% is shared: 1.5% for the top's grid and 0.5% inside each partition. The table gives the sign-off figures of run 038, with the SRAMs at 4 mW and the register files at 2 mW each.
 
 .. list-table::
    :header-rows: 1

@@ -237,7 +237,7 @@ Partitions route on M1 to M6 and have their supply pins on M6. The top routes si
 Area of the top
 ~~~~~~~~~~~~~~~
 
-The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 left is the top's own area. The table cuts the die along the partitions' edges and gives, for each part, the top's own cells whose centres lie in it, without the taps. Every figure was measured on the top's final database of run 034 (the ECO variant). You can print the table again with ``make top-area``, which reads that database, or any placed one named by ``AREA_ODB``, with ``scripts/top_area_breakdown.tcl`` and writes nothing.
+The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 left is the top's own area. The table cuts the die along the partitions' edges and gives, for each part, the top's own cells whose centres lie in it, without the taps. Every figure was measured on the top's final database of the release run, run 038 (the ECO variant). You can print the table again with ``make top-area``, which reads that database, or any placed one named by ``AREA_ODB``, with ``scripts/top_area_breakdown.tcl`` and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 
      - 54.04 wide
      - 13,393.4
      - 12.2%
-     - 300.7
+     - 301.8
      - The sensor's 40 um with a 5 um halo and 2 um of margin on each side, and 0.04 um from the same rounding.
    * - sensor's site with its halo
      - 50.00 x 50.00
@@ -282,7 +282,7 @@ The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 
      - 73.70 high
      - 4,184.3
      - 3.8%
-     - 300.7
+     - 301.8
      - The same centre, with the 2 um margins beside the site.
    * - west and east edges
      - 1.97 and 2.02 wide
@@ -294,13 +294,13 @@ The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 
      - 8.00 high
      - 2,802.9
      - 2.5%
-     - 85.7
+     - 85.8
      - Rows for the lookup ports' buffers between the south pins and the slices, outside the 5 um row halo.
    * - north band
      - 58.61 high
      - 20,535.1
      - 18.6%
-     - 1,838.1
+     - 1,860.2
      - The root's height with the gap below and the strip above it.
    * - root (partition)
      - 194.18 x 38.61
@@ -312,34 +312,34 @@ The partitions take 76,989.5 um2 of the 110,180.2 um2 die, and the 33,190.8 um2 
      - 11.80 high
      - 4,134.3
      - 3.8%
-     - 758.6
+     - 756.9
      - Routing to the north pins of slices 1 and 2, which overflowed by one track at 10 um (run 024), kept within the 12 um channel limit.
    * - beside the root
      - 78.05 and 78.14 wide, 38.61 high
      - 6,030.3
      - 5.5%
-     - 779.4
+     - 779.9
      - The die's width, which the slice row sets, less the root's width.
    * - strip above the root
      - 8.20 high
      - 2,873.0
      - 2.6%
-     - 300.1
+     - 323.5
      - Rows for the command and fill stages between the north pins and the root, 10 um at first and 1.8 um less since the gap grew (run 024).
    * - top's area (die less the partitions)
      -
      - 33,190.8
      - 30.1%
-     - 2,224.4
+     - 2,247.8
      - The sum of the parts above, less the slices and the root.
    * - die
      - 350.37 x 314.47
      - 110,180.2
      - 100.0%
-     - 2,224.4
+     - 2,247.8
      - The width and height derived in the table above.
 
-The top's own cells take 2,224.4 um2, which is 6.7% of its area, and 2,318.1 um2 (7.0%) with the 93.7 um2 of taps. Its rows cover 17,971.4 um2, of which cells and taps fill 12.9% and decaps and fillers the other 15,653.3 um2. The north band holds 1,838.1 um2 (83%) of the logic, and the spine holds 300.7 um2 of it, all above the sensor's site, where the placer put part of the stations of slices 1 and 2. The channels and edges have no rows at all, because the 5 um row halo of the partitions covers them.
+The top's own cells take 2,247.8 um2, which is 6.8% of its area, and 2,341.5 um2 (7.1%) with the 93.7 um2 of taps. Its rows cover 17,971.4 um2, of which cells and taps fill 13.0% and decaps and fillers the other 15,629.9 um2. The north band holds 1,860.2 um2 (83%) of the logic, and the spine holds 301.8 um2 of it, all above the sensor's site, where the placer put part of the stations of slices 1 and 2. The channels and edges have no rows at all, because the 5 um row halo of the partitions covers them.
 
 Release 1.0 (run 032) had the root in the plan's 110:48 shape, 128.95 x 57.51 um, and a north band of 77.51 um, so its die was 350.37 x 333.37 um (116,802.2 um2) with 39,894.1 um2 of top's area and 25,113.1 um2 of rows. Release 1.1 takes 6,622.0 um2 (5.7%) off the die and 6,703.3 um2 off the top's area, all of it from the north band. The spine cannot be narrower than the 50 um site, so it can give up at most its 4 um of margin (about 990 um2), and the gap and the strip are the least that routed in release 1.0.
 

@@ -69,3 +69,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 036,top,54d3c1a,route,23.3,,-1.5,0,,,,min delay through every root output; 1380 hold buffers at the tree and 158 in the ECO round; sign-off stopped after slack (-28.3 ps cmd_done_ready to u_done_station) and electrical (slew 0.69 ns behind cmd_ready) failed
 036,top,d6bb1d8,eco,7.0,0.0,8.6,0,2032,2247.8,,min delay through the tree outputs alone; SIGNOFF PASS on sampled DRC but the ECO route's retry after DRT-1231 left 2032 router violations; flat timing passes (hold +1.3 ps at FF); model compare fails lookup0 TT input hold by 3.3 ps; not recorded
 037,top,d6bb1d8+,eco,7.05,0.0,8.57,0,0,2247.8,,ECO route in sessions of its own: the second session after DRT-1231 routes clean (0 violations); SIGNOFF PASS with --record; guard bands refit on run 036 (fill and lookup0 input hold +5 ps)
+038,slice,aac39f0,signoff,10.0,0.0,4.8,0,0,3609.5,25792,release 1.1: make signoff --release from a fresh clone; 29 of 29 steps; SIGNOFF PASS; views as release 1.0
+038,root,aac39f0,signoff,195.0,0.0,7.1,0,0,3590.2,16648,release 1.1: make signoff --release from a fresh clone; SIGNOFF PASS
+038,top,aac39f0,signoff,7.05,0.0,8.57,0,0,2247.8,15531,release 1.1: make signoff --release from a fresh clone; SIGNOFF PASS 30 checks; goals 7 of 7 (die 110180 um2 1.114); flat +10.0 / +1.3 ps; handoff 44 views; pin table as release 1.0

@@ -4,90 +4,96 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-Release 1.1, a smaller outline of 350.37 x 314.47 um (110,180 um2, 1.11:1, against 116,802 um2 in release 1.0), is built but not yet released. The root is hardened again in a wide, low shape over slices 1 and 2, and the top has a new floorplan with the bump lattice fixed to the die's south-west corner. The top of commit d3e5228 (run 037, on the partition views of run 035) gives SIGNOFF PASS with `--record` and its goal of at most 110,500 um2, and passes flat timing at SS, FF and TT, the model compare, the hand-off (the slice's views and the top's pin table equal release 1.0's), the target checks, scan shift and the IR split. The release run, `make signoff SIGNOFF_FLAGS=--release` once from a fresh clone of one commit, has not yet passed for release 1.1, so release 1.0 below is still the release. The picture above is the release 1.1 top of run 037.
-
-## Release 1.1 (run 037, not yet released)
-
-The slice and root figures are their sign-off runs in run 035, whose partition views the top of run 037 was built on.
-
-| target | limit | release 1.0 (run 032) | release 1.1 build (runs 035 and 037) | from |
-|---|---|---|---|---|
-| die area and aspect | goal at most 110,500 um2; at most 1.25:1 | 116,802 um2, 1.05:1 | 110,180 um2, 1.11:1 | sign-off goals |
-| setup at SS, slice, root, top | slack at least 0 | +10.0, +144.2, +29.6 ps | +10.0, +195.0, +7.0 ps | sign-off |
-| hold at FF, slice, root, top | slack at least 0 | +4.8, +4.4, +10.4 ps | +4.8, +7.1, +8.6 ps | sign-off |
-| static IR, top grid (VDD, VSS, VDDA, VSSA) | 1.5% | 1.37%, 1.24%, 0.83%, 0.76% | 1.40%, 1.24%, 0.99%, 0.74% | sign-off |
-| static IR, summed with the root and with a slice | 2% | 1.71%, 1.61% | 1.73%, 1.63% | `make ir-split` |
-| channels, M7 kept free, SLVT at the top | 12 um, a third, 32% | 11.8 um, 34.2%, 0% | 11.8 um, 34.2%, 0% | `make check-targets-top` |
-| top's power at TT | recorded | 277.44 mW | 277.13 mW | sign-off |
-| flat timing, func setup at SS and hold at FF | slack at least 0 | +10.0, +5.1 ps | +10.0, +1.3 ps | `make flat-timing` |
-| flat timing at TT, setup and hold | slack at least 0 | +160.3, +13.4 ps | +173.5, +14.1 ps | `make flat-timing-tt` |
-
-The slice's GDS (dates zeroed), LEF, Liberty at SS, TT and FF and netlist equal the digests of release 1.0, and the top's pins keep their edges, order and x positions, while the north pins move to the new north edge. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0. On the build of run 034, flat timing missed hold at FF by 4.3 ps on the root's tree bus into the station of slice 1, and the command link's pins stood one M5 pitch (0.048 um) west of release 1.0's. The release run of commit 44e1338 (run 035) centred the command link on the die's centre line, and `make handoff` then found the slice's six views and the top's whole pin table equal to release 1.0's. Its hold repair on what the root's outputs reach passed flat hold at FF (+0.7 ps) but also buffered the command link's inputs, so the top failed sign-off on setup, slew and its record, and flat setup failed too; the root's target check still held the release 1.0 rule for its status pins. Five of 28 steps failed, and release 1.1 is not signed off. Since then, the root's pin-edge rule follows the specification (commit b6340fc), and the top's flow constraints raise the hold requirement only on paths through the root's tree outputs, by each output's spread of clock-to-output at FF and 5 ps (`flow/tlbi_root/output_spread.tcl`, `constraints/tlbi_top_flow.sdc`). The top of commit d6bb1d8 (run 036) passes flat timing at SS, FF and TT (hold +1.3 ps at FF), the hand-off, the target checks and the IR split, and gives SIGNOFF PASS. Its ECO round's detailed route, however, stopped on a pin with no access point and was run again in the same session, which left 2,032 router violations that sign-off's sampled DRC did not meet, so that build was not recorded. The top's ECO round now routes in sessions of its own (`flow/common/eco_route.tcl`): a session that stops on such a pin notes the pin's instance, and the next session takes the wires off that instance's nets and routes from the database written after global routing. Every ECO round, the partitions' too, ends only when the router's report lists no violation (`flow/common/route_drc.tcl`, with `make route-drc-cases`). On the same repair, the second session routed the top clean (run 037), and the model's guard bands were refitted by their rule on run 036's build, which raised three input-hold bands by 5 ps. Also open: the plan's placement of the stations of slices 1 and 2 in the spine above the sensor, which placement regions could not hold in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine. Run 034 records the three top builds that led here.
-
-Release 1.0 is commit 11724bb. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 032), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 28 steps with every project check, and wrote the hand-off folder. `signoff/pending` is empty.
+Release 1.1 is commit aac39f0. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 038), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 29 steps with every project check, and wrote the hand-off folder. Its outline is 350.37 x 314.47 um (110,180 um2, 1.11:1), against 350.37 x 333.37 um (116,802 um2) in release 1.0. The slice's views are those of release 1.0 bit for bit, and every pin keeps its edge, order and x position, so a chip plan that placed release 1.0 moves only the north edge. `signoff/pending` is empty. The picture is the routed top of run 038.
 
 ## Targets and results
 
-Every figure is from the release run, run 032 (commit 11724bb), unless its row names another source.
+Every figure is from the release run of release 1.1, run 038 (commit aac39f0), unless its row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +144.2 ps, top +29.6 ps | sign-off |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +4.4 ps, top +10.4 ps at FF | sign-off |
-| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +10.0 ps at SS, hold +5.1 ps at FF in `func`; `shift` passes (hold +5.1 ps at FF) | `make flat-timing` |
-| hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` |
-| lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` |
-| lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` |
-| full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +195.0 ps, top +7.05 ps | sign-off |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +7.1 ps, top +8.57 ps at FF | sign-off |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +10.0 ps at SS, hold +1.3 ps at FF in `func`; `shift` passes (hold +1.3 ps at FF) | `make flat-timing` |
+| flat timing at TT, setup and hold | slack at least 0 | +173.5 ps, +14.1 ps | `make flat-timing-tt` |
+| hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` in sign-off |
+| lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` in sign-off |
+| lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` in sign-off |
+| full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` in sign-off |
 | cells, slice (plan 22,000) | at most 66,000 on the limits' 44,000 | 24,084 at synthesis, 25,792 routed | sign-off |
-| cells, root (plan 19,000) | at most 57,000 on the limits' 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,787 routed | sign-off |
-| cells, top's own (plan 12,000) | at most 36,000 on the limits' 24,000 | 12,018 at synthesis, 15,317 routed | sign-off |
+| cells, root (plan 19,000) | at most 57,000 on the limits' 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,648 routed | sign-off |
+| cells, top's own (plan 12,000) | at most 36,000 on the limits' 24,000 | 12,018 at synthesis, 15,531 routed | sign-off |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
-| outline | near square, 1:1 to 1.25:1; at most 117,000 um2 | 350.4 x 333.4 um, 116,802 um2, 1.05:1 | sign-off goals |
-| partition utilization | 54% at the start | slice 53.9%, root 53.4% at the floorplan; 55.7% and 59.9% routed | `make check-targets-slice`, `-root` |
+| outline | near square, 1:1 to 1.25:1; at most 117,000 um2, and the project's goal of at most 110,500 um2 | 350.37 x 314.47 um, 110,180 um2, 1.11:1 | sign-off goals |
+| partition utilization | 54% at the start | slice 53.9%, root 53.5% at the floorplan; 55.7% and 59.8% routed | `make check-targets-slice`, `-root` |
 | channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top` |
 | M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top` |
-| SLVT share | at most 32% at each level | slice 23.8%, root 14.1%, top 0% | `make check-targets-*` |
+| SLVT share | at most 32% at each level | slice 23.8%, root 13.7%, top 0% | `make check-targets-*` |
 | static IR, partitions | 0.5% | slice 0.24%, root 0.34% | sign-off |
-| static IR, top | 1.5% | VDD 1.37%, VSS 1.24%, VDDA 0.83%, VSSA 0.76% | sign-off |
-| static IR, summed | 2% | 1.61% with a slice, 1.71% with the root | `make ir-split` |
+| static IR, top | 1.5% | VDD 1.40%, VSS 1.24%, VDDA 0.99%, VSSA 0.74% | sign-off |
+| static IR, summed | 2% | 1.63% with a slice, 1.73% with the root | `make ir-split` |
 | DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | sign-off |
 | mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | slice 30 of 30 and 20 of 20, root 29 and 19 with the subsystem testbench (30 and 20 with its own bench in CI), top 29 and 20 | sign-off |
 | coverage | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | sign-off |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
 
-## Release 1.0
+## Release 1.1
 
 | level | state | verdict |
 |---|---|---|
-| `tlbi_slice` | routed, three ECO rounds, GDS | SIGNOFF PASS with the release bars (run 032) |
-| `tlbi_root` | routed, GDS | SIGNOFF PASS with the release bars (run 032) |
-| `tlbi_top` | routed with the partitions and the sensor, one ECO round, GDS | SIGNOFF PASS with the release bars and both outline goals (run 032) |
+| `tlbi_slice` | routed, three ECO rounds, GDS; views equal to release 1.0's | SIGNOFF PASS with the release bars (run 038) |
+| `tlbi_root` | hardened again in a wide, low shape (194.18 x 38.61 um), routed, GDS | SIGNOFF PASS with the release bars (run 038) |
+| `tlbi_top` | new floorplan, routed with the partitions and the sensor, one ECO round whose detailed route runs in sessions of its own, GDS | SIGNOFF PASS with the release bars and 7 of 7 goals (run 038) |
 
-Release 1.0 is commit 11724bb, signed off by run 032 in 2 hours 53 minutes with no step run by hand afterwards. Its design is that of commit 20ee9b9, whose release run (run 030) failed on the top's power record alone, because that record had been written while the partitions' reports were being rewritten. The record was written again (run 031), and run 032 repeats run 030 figure for figure. Since run 028 the design has one RTL change after freeze: the skid stages of the top no longer enable their data registers from the input's valid, which flat timing of run 028 showed as the worst setup path (+5.1 ps from `cmd_valid`), and the command link now has +69.9 ps flat. `signoff/pending` has no row, and there is no testbench pending list. What stays open is listed under the known weaknesses below. Commits after 11724bb add the run record and proofs that are run by hand (`make proof-root-credit` and a task of `make proof-slice-sync-ack`), and change no RTL, constraint or flow script.
+Release 1.1 is commit aac39f0, signed off by run 038 in 3 hours 24 minutes with no step run by hand afterwards. It has the RTL, the testbench and every limit of release 1.0. The root is hardened again in a wide, low shape over slices 1 and 2, the north band is 58.6 um high instead of 77.5 um, and the top has a new floorplan with the bump lattice fixed to the die's south-west corner, so the VDD and VSS sites of release 1.0 stay where they were. `doc/integration.rst` lists what changed for a chip plan that placed release 1.0: the outline, the north pins' y, the VDDA and VSSA bump sites, the timing model's arcs and guard bands and the clock insertion. The commits after aac39f0 add the run record, these documents and the pictures of run 038's build, and change no RTL, constraint or flow script. `runs/034-top-release-1.1.rst` to `runs/038-release-1.1.rst` record how the build got there, including the failed release run of commit 44e1338 (run 035).
 
-To rebuild the release and its hand-off views from a clean checkout:
+| figure | release 1.0 (run 032) | release 1.1 (run 038) |
+|---|---|---|
+| die and aspect | 350.37 x 333.37 um, 116,802 um2, 1.05:1 | 350.37 x 314.47 um, 110,180 um2, 1.11:1 |
+| setup at SS, slice, root, top | +10.0, +144.2, +29.6 ps | +10.0, +195.0, +7.05 ps |
+| hold at FF, slice, root, top | +4.8, +4.4, +10.4 ps | +4.8, +7.1, +8.57 ps |
+| flat timing, func setup at SS and hold at FF | +10.0, +5.1 ps | +10.0, +1.3 ps |
+| flat timing at TT, setup and hold | +160.3, +13.4 ps | +173.5, +14.1 ps |
+| static IR, top grid (VDD, VSS, VDDA, VSSA) | 1.37%, 1.24%, 0.83%, 0.76% | 1.40%, 1.24%, 0.99%, 0.74% |
+| static IR, summed with the root and with a slice | 1.71%, 1.61% | 1.73%, 1.63% |
+| top's port registers from their mean, SS (limit 50 ps) | 14.7 ps | 48.7 ps |
+| top's power at TT | 277.44 mW | 277.13 mW |
+| hand-off folder | 44 views, 506 MB | 44 views, 497 MB |
+
+To rebuild release 1.1 and its hand-off views from a clean checkout of commit aac39f0 or later:
 
 ```
 make signoff SIGNOFF_FLAGS=--release
 make handoff
 ```
 
-`make signoff` already runs `make handoff` as one of its steps, so the second command is needed only to collect the views again. The views land in `build/handoff`, one folder per level and one for the sensor, with `build/handoff/MANIFEST`. `doc/integration.rst` describes them.
+`make signoff` already runs `make handoff` as one of its steps, so the second command is needed only to collect the views again. The views land in `build/handoff`, one folder per level and one for the sensor, with `build/handoff/MANIFEST`. `doc/integration.rst` describes them. What stays open is listed under the known weaknesses below.
+
+## Release 1.0
+
+Release 1.0 is commit 11724bb, signed off by run 032 in 2 hours 53 minutes with no step run by hand afterwards. It passed all 28 steps of its `make signoff` with every project check, and `signoff/pending` was empty. Its design is that of commit 20ee9b9, whose release run (run 030) failed on the top's power record alone, because that record had been written while the partitions' reports were being rewritten. The record was written again (run 031), and run 032 repeats run 030 figure for figure. The slice digests and the top's pin table that release 1.1 is compared with (`views/release_1.0`) come from run 032's build. To rebuild release 1.0, check out its commit in a fresh clone with an empty build folder and run the same two commands:
+
+```
+git checkout 11724bb
+make signoff SIGNOFF_FLAGS=--release
+make handoff
+```
 
 ## Known weaknesses
 
 - The subsystem testbench leaves two root mutants alive, because the subsystem's ports cannot see them: `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slices never read, and the sender's `tree_valid` stuck at 1 is masked by the stations. The root's own bench (`tb/tlbi_root_tb.sv`, an extra bench of the root's sign-off configuration) catches both at the root's ports, so CI's mutant run catches 30 of 30 and 20 of 20. `signoff run --release` counts the subsystem testbench alone, which catches 29 of 30 and 19 of 20.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) is shown to change no port behaviour by proofs, not by a test, so the sign-off command still counts it as a survivor. `make proof-sync-tracker` proves by k-induction on the root that it is equivalent if each slice acknowledges a SYNC at most once, counted at the root's ports. `make proof-slice-sync-ack` proves that rule on the slice at its own ports, and on the top it proves that the tree stations carry the rule to the root's ports in exactly the form that the root proof assumes. The slice proof assumes that the root sends a slice a message only against a free credit. `make proof-root-credit` proves that bound at the root's ports for every slice, assuming only that a slice returns no credit it does not owe, which the slice proof asserts, and proves on the top that the stations carry the bound to each slice's own ports. Every step of both rules across the stations is therefore proved. What still rests on paper is the joining of the five proofs, each of which assumes what another proves. That joining is an argument, given in the specification under "Credit proof", and no tool checks it. The two root proofs also assume their rules in every cycle, while the top's tasks prove them only from the first reset, so nothing proves the rules in the cycles before that reset. `make proof-slice-sync-ack` came after commit 20ee9b9, and its task on the top's acknowledgements, the slice's credit assertion and `make proof-root-credit` came after the release commit 11724bb. Both targets are run by hand, and neither is a step of `make signoff`.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
-- The slice's worst setup path (+10.0 ps at SS) is also the subsystem's in flat timing, and hold is +4.4 ps in the root and +5.1 ps flat at FF. These margins rest on typical-only SRAM and register-file views.
-- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's own `clk` registers spread over 55.8 ps at SS, while its port registers stay within 14.7 ps of their mean.
-- DRC runs on the windows that the command samples (245 of the top's 1,224), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
-- The top's timing model is optimistic against flat timing, by up to 49 ps in input setup at SS, 15 ps in input hold and 41 ps in output hold at FF, and at TT by up to 41 ps, 24 ps and 52 ps, because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group and corner, which `make top-model-compare` checks against flat timing. The bands are fitted to two builds, and a rebuilt top with another placement can need a few ps more.
+- The slice's worst setup path (+10.0 ps at SS) is also the subsystem's in flat timing. Flat hold at FF is +1.3 ps, on the root's SYNC completion into the top's done station, and the root's own hold is +7.1 ps. These margins rest on typical-only SRAM and register-file views.
+- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's own `clk` registers spread over 61.8 ps at SS, and its port registers stand up to 48.7 ps from their mean (`u_cmd_station/out_data[42]`), against 50 ps allowed and 14.7 ps in release 1.0.
+- DRC runs on the windows that the command samples (231 of the top's 1,152), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
+- The top's timing model is optimistic against flat timing, by up to 46 ps in input setup at SS, 21 ps in input hold and 36 ps in output hold at FF, and at TT by up to 36 ps, 28 ps and 47 ps (run 038), because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group and corner, which `make top-model-compare` checks against flat timing. The bands were last fitted on the build of run 036, and a rebuilt top with another placement can need a few ps more.
 - The three SPEF files of each level are the same, because the kit has one set of extraction rules, so the FF and TT figures differ from SS only in the cells' delays.
 - The partitions' `_model.sdc` files take the mean clock arrival from a helper of the sign-off command, so they can be read only where that command is installed.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
+- The plan puts the stations of slices 1 and 2 in the spine above the sensor. Placement regions could not hold them there in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine.
+- The top's ECO route starts a new session when the router stops on a pin with no access point (DRT-1231), up to four sessions, and fails if the same instance stops it twice. Only one such stop has been seen (runs 037 and 038).
 - The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
 
 ## Tools
@@ -127,7 +133,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 16 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228 and da5e0b5, the last two in 11 and 15 minutes with an empty HOME, the first of them while flat timing ran beside it. It also runs `make route-drc-cases`.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5 and aac39f0, the last three in 11, 15 and 17 minutes with an empty HOME, the last while the release run of that commit ran beside it.
 
 ## Documents
 
