@@ -133,7 +133,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5 and aac39f0, the last three in 11, 15 and 17 minutes with an empty HOME, the last while the release run of that commit ran beside it.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0 and b897f7d, the last four in 11, 15, 17 and 14 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it.
 
 ## Documents
 
