@@ -36,7 +36,15 @@ export MAX_ROUTING_LAYER = M6
 export MACRO_PLACE_HALO = 1 1
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_finish.tcl
+
+# Spare clusters (flow/common/spares.tcl): a grid of 20 um, each cluster covering cells within 20 um of its
+# centre, a clock gate in every fourth, hold buffers within 10 um of a memory's pin edge
+export SPARE_PITCH ?= 20
+export SPARE_RADIUS ?= 20
+export SPARE_GATED ?= 4
+export SPARE_HOLD ?= 10
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 
 # Clock tree. The memories join the register tree after it is built, and timing is repaired

@@ -30,3 +30,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 # register files that the tree's and hold repair's buffers raised to 85% in places, and the first
 # pass of detailed routing had 4,590 violations at 70% of the area after 42 minutes.
 export PLACE_DENSITY = 0.53
+
+# Spare clusters at a 17 um pitch, since the core is only 36 um high and a 20 um grid leaves two rows of them
+export SPARE_PITCH = 17

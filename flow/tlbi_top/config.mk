@@ -67,7 +67,14 @@ export MAX_ROUTING_LAYER = M7
 # the fill control's nets at up to 387 ps against 320 ps where the flow's own had them within it.
 export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_finish.tcl
+
+# Spare clusters (flow/common/spares.tcl), as in the partitions, with hold buffers by the partitions' pin edges
+export SPARE_PITCH ?= 20
+export SPARE_RADIUS ?= 20
+export SPARE_GATED ?= 4
+export SPARE_HOLD ?= 10
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree. The tree builder builds the register trees alone, and the tree's finish clocks the partitions

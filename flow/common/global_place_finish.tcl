@@ -1,0 +1,4 @@
+# After global placement: the level's scan stitching, then the spare clusters
+
+source $::env(SCAN_STITCH_TCL)
+source $::env(COMMON_DIR)/spares.tcl
