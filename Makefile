@@ -99,6 +99,7 @@ ci-slice-flow:
 	signoff run signoff/tlbi_slice.toml --early $(SLICE_GP) --out $(CI_OUT)/early_slice
 	$(MAKE) -j1 slice-place
 	$(MAKE) -j1 slice-check-floorplan
+	$(MAKE) -j1 slice-check-floorplan-cases
 
 ci-root-early:
 	$(MAKE) -j1 root-synth

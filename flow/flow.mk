@@ -177,6 +177,13 @@ slice-check-floorplan:
 root-check-floorplan:
 	$(call check_floorplan,tlbi_root,root)
 
+# Broken copies of the placed slice, each of which the floorplan check must fail
+.PHONY: slice-check-floorplan-cases
+slice-check-floorplan-cases:
+	$(call flow_vars,tlbi_slice,slice) && \
+	  CHECK_DESIGN=tlbi_slice CHECK_ODB=$(call flow_results,tlbi_slice,slice)/3_place.odb \
+	  CHECK_VARS=$(call flow_objects,tlbi_slice,slice)/vars.tcl tests/cases/floorplan/run.sh
+
 # Static IR estimate at placement, default activity, memory power as sign-off assumes it
 ir_estimate = CHECK_VARS=$(call flow_objects,$(1),$(2))/vars.tcl \
   CHECK_ODB=$(call flow_results,$(1),$(2))/3_place.odb CHECK_SDC=constraints/$(1)_func.sdc MACRO_MW=$(3) \

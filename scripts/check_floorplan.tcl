@@ -65,7 +65,11 @@ foreach name {CHECK_DESIGN CHECK_ODB CHECK_VARS} {
 }
 set design $::env(CHECK_DESIGN)
 set settings [flow_settings $::env(CHECK_VARS)]
-read_db $::env(CHECK_ODB)
+
+# A case may have loaded and changed the database already
+if {[ord::get_db_block] eq "NULL"} {
+  read_db $::env(CHECK_ODB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -218,16 +222,21 @@ foreach net {VDD VSS} {
   }
 }
 
-# Scan: every flop a scan flop, chains from scan_in to scan_out
+# Scan: every flop a scan flop, chains from scan_in to scan_out. Spare registers (spare_* scan flops) stay off
+# the chains with SI and SE tied low, so that the chains and shift timing are those of the logic alone.
 set scan_flops {}
+set spare_registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    lappend spare_registers $inst
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     fail "[$inst getName] ($master) is not a scan flop"
   }
 }
+set spare_names [lmap inst $spare_registers {$inst getName}]
 set scan_en [[$block findBTerm scan_en] getNet]
 set enabled {}
 foreach load [reached_loads $scan_en] {
@@ -264,6 +273,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set last [lindex $next 0]
     set name [$last getName]
+    if {$name in $spare_names} {
+      fail "chain $chain passes the spare register $name after $length flops"
+      break
+    }
     if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
       fail "chain $chain reaches $name twice or a flop of another chain"
       break
@@ -287,6 +300,31 @@ if {$loose} {
 if {[dict size $scan_flops] == 0} {
   fail "no scan flops"
 }
+
+# Spare registers: SI and SE driven by a tie-low cell, SE not reached from scan_en
+foreach inst $spare_registers {
+  set name [$inst getName]
+  if {[dict exists $enabled $name]} {
+    fail "spare register $name has scan_en on SE"
+    continue
+  }
+  foreach pin {SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          set tie [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {$tie eq ""} {
+      fail "spare register $name has $pin on [expr {$net eq {NULL} ? {no net} : [$net getName]}], not tied low"
+    }
+  }
+}
+puts [format "%d scan flops on %d chains, %d spare registers off them" \
+  [expr {[dict size $scan_flops] - $loose}] $chain_count [llength $spare_registers]]
 
 # Utilization, pin edges and pin layers, measured as on the final layout
 set targets {utilization pin_edges pin_layers}

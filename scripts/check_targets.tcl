@@ -121,20 +121,23 @@ switch $design {
   tlbi_slice {
     set top_layer M6
     set south_ports {lookup_*}
-    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock}
+    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock \
+      spare_count spare_kinds spare_ties spare_dont_touch spare_clock spare_reach spare_keepout}
   }
   tlbi_root {
     set top_layer M6
     # The release 1.1 root has its status ports at the west end of the north edge (specification, root pin
     # table), toward the register block beside it; release 1.0's had them on the south edge
     set south_ports {tree_*}
-    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock}
+    set level_targets {utilization pin_edges pin_layers wire_layers slvt clock \
+      spare_count spare_kinds spare_ties spare_dont_touch spare_clock spare_reach spare_keepout}
   }
   tlbi_top {
     set top_layer M7
     set south_ports {lookup*}
     set level_targets {channels spine pin_edges pin_layers wire_layers m7_reserve slvt \
-      sensor_centre sensor_halo sensor_routing analog_supply clock}
+      sensor_centre sensor_halo sensor_routing analog_supply clock spare_count spare_kinds spare_ties \
+      spare_dont_touch spare_clock spare_reach spare_keepout}
   }
   default {
     puts "FAIL: no targets for $design"
@@ -648,6 +651,459 @@ if {"analog_supply" in $sensor_targets} {
   target analog_supply [expr {[llength $connections] || [llength $contacts] ? "FAIL" : "PASS"}] \
     [format "%d VDDA and VSSA shapes, %d touching another supply, %d wrong connections" \
       [llength $analog_shapes] [llength $contacts] [llength $connections]]
+}
+
+# Spare clusters: a cluster's instances share the prefix spare_x<X>y<Y>_ of its seed in whole um
+set spare_targets [wanted {spare_count spare_kinds spare_ties spare_dont_touch spare_clock spare_reach spare_keepout}]
+if {[llength $spare_targets]} {
+  set spare_gates {
+    inv_x1 INVx1_ASAP7_75t_L inv_x3 INVx3_ASAP7_75t_L buf_x2 BUFx2_ASAP7_75t_L buf_x4 BUFx4_ASAP7_75t_L
+    nand2_a NAND2x1_ASAP7_75t_L nand2_b NAND2x1_ASAP7_75t_L nor2_a NOR2x1_ASAP7_75t_L nor2_b NOR2x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L xor2 XOR2x2_ASAP7_75t_L
+  }
+  set spare_holds {hold_a HB1xp67_ASAP7_75t_L hold_b HB4xp67_ASAP7_75t_L}
+  set spare_ties {tie_lo TIELOx1_ASAP7_75t_L tie_lo_reg TIELOx1_ASAP7_75t_L tie_hi TIEHIx1_ASAP7_75t_L}
+  # The tree builder and repair may size the registers and the clock gate, so only their kind is held
+  set spare_free {reg {^SDFH} reg_cg {^SDFH} cg {^ICG}}
+  set spare_fixed [concat $spare_gates $spare_holds $spare_ties]
+  set spare_required [concat tie_lo tie_lo_reg reg [dict keys $spare_gates]]
+
+  set clusters {}
+  set spare_names {}
+  set spare_area 0.0
+  set spare_cells 0
+  set level_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(TAP|FILL|DECAP)} [$master getName]]} {
+      incr level_cells
+    }
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(spare_x[0-9]+y[0-9]+_)(.+)$} $name -> prefix suffix]} {
+      dict set clusters $prefix $suffix $inst
+    } else {
+      lappend spare_names "$name does not name its cluster"
+    }
+  }
+  set cluster_count [dict size $clusters]
+}
+
+# Spare count and area
+if {"spare_count" in $spare_targets} {
+  set holding 0
+  set gating 0
+  dict for {prefix members} $clusters {
+    incr holding [dict exists $members hold_a]
+    incr gating [dict exists $members cg]
+  }
+  set figure [format "%d clusters (%d with hold buffers, %d with a clock gate), %d cells, %.1f um2, %.1f%% of %d placed cells (taps, fill and decap aside)" \
+    $cluster_count $holding $gating $spare_cells $spare_area [expr {100.0 * $spare_cells / max(1, $level_cells)}] $level_cells]
+  target spare_count [expr {$cluster_count ? "REPORT" : "FAIL"}] $figure
+}
+
+# Spare kinds: the cells every cluster has, the hold pair both or neither, the clock gate with its tie and
+# register all or none
+if {"spare_kinds" in $spare_targets} {
+  set problems $spare_names
+  dict for {prefix members} $clusters {
+    foreach suffix $spare_required {
+      if {![dict exists $members $suffix]} {
+        lappend problems "$prefix has no $suffix"
+      }
+    }
+    set holds [expr {[dict exists $members hold_a] + [dict exists $members hold_b]}]
+    if {$holds == 1} {
+      lappend problems "$prefix has one hold buffer of two"
+    }
+    set gated [expr {[dict exists $members tie_hi] + [dict exists $members cg] + [dict exists $members reg_cg]}]
+    if {$gated == 1 || $gated == 2} {
+      lappend problems "$prefix has $gated of tie_hi, cg and reg_cg"
+    }
+    dict for {suffix inst} $members {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $spare_fixed $suffix]} {
+        if {$master ne [dict get $spare_fixed $suffix]} {
+          lappend problems "$prefix$suffix is a $master, expected [dict get $spare_fixed $suffix]"
+        }
+      } elseif {[dict exists $spare_free $suffix]} {
+        if {![regexp [dict get $spare_free $suffix] $master]} {
+          lappend problems "$prefix$suffix is a $master, expected [string trimleft [dict get $spare_free $suffix] ^]*"
+        }
+      } else {
+        lappend problems "$prefix$suffix ($master) is no spare kind"
+      }
+    }
+  }
+  if {!$cluster_count} {
+    lappend problems "no spare clusters"
+  }
+  show $problems
+  target spare_kinds [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    "[llength $problems] problems in $cluster_count clusters"
+}
+
+# Spare ties: gate and hold buffer inputs on the cluster's tie_lo, registers' D, SI and SE and the clock
+# gate's SE on its tie_lo_reg, the clock gate's ENA on its tie_hi, each net driven by its tie alone
+if {"spare_ties" in $spare_targets} {
+  set problems {}
+  set tied 0
+  dict for {prefix members} $clusters {
+    foreach {tie pin} {tie_lo L tie_lo_reg L tie_hi H} {
+      set tie_net($tie) NULL
+      if {![dict exists $members $tie]} {
+        continue
+      }
+      set net [[[dict get $members $tie] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "$prefix$tie drives no net"
+        continue
+      }
+      set drivers 0
+      foreach iterm [$net getITerms] {
+        incr drivers [$iterm isOutputSignal]
+      }
+      foreach bterm [$net getBTerms] {
+        incr drivers [expr {[$bterm getIoType] ne "OUTPUT"}]
+      }
+      if {$drivers != 1} {
+        lappend problems "net [$net getName] of $prefix$tie has $drivers drivers"
+      }
+      set tie_net($tie) $net
+    }
+    dict for {suffix inst} $members {
+      if {[dict exists $spare_gates $suffix] || [dict exists $spare_holds $suffix]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins [[$iterm getMTerm] getName] tie_lo
+          }
+        }
+      } elseif {$suffix in {reg reg_cg}} {
+        set pins {D tie_lo_reg SI tie_lo_reg SE tie_lo_reg}
+      } elseif {$suffix eq "cg"} {
+        set pins {SE tie_lo_reg ENA tie_hi}
+      } else {
+        continue
+      }
+      foreach {pin tie} $pins {
+        set iterm [$inst findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$tie_net($tie) eq "NULL" || $net ne $tie_net($tie)} {
+          lappend problems "$prefix$suffix/$pin is on [expr {$net eq {NULL} ? {no net} : [$net getName]}], not on its cluster's $tie"
+        } else {
+          incr tied
+        }
+      }
+    }
+  }
+  if {!$cluster_count} {
+    lappend problems "no spare clusters"
+  }
+  show $problems
+  target spare_ties [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    "$tied spare inputs on their cluster's ties, [llength $problems] problems"
+}
+
+# Spare dont_touch: set on gates, hold buffers, ties and tie nets, so that repair neither uses nor removes
+# them, and clear on the registers and the clock gate, which the tree builder must be free to balance
+if {"spare_dont_touch" in $spare_targets} {
+  set problems {}
+  set held 0
+  set free 0
+  dict for {prefix members} $clusters {
+    dict for {suffix inst} $members {
+      if {[dict exists $spare_free $suffix]} {
+        if {[$inst isDoNotTouch]} {
+          lappend problems "$prefix$suffix is dont_touch"
+        } else {
+          incr free
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend problems "$prefix$suffix is not dont_touch"
+      } else {
+        incr held
+      }
+    }
+    foreach {tie pin} {tie_lo L tie_lo_reg L tie_hi H} {
+      if {![dict exists $members $tie]} {
+        continue
+      }
+      set net [[[dict get $members $tie] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "$prefix$tie drives no net"
+      } elseif {![$net isDoNotTouch]} {
+        lappend problems "net [$net getName] of $prefix$tie is not dont_touch"
+      } else {
+        incr held
+      }
+    }
+  }
+  if {!$cluster_count} {
+    lappend problems "no spare clusters"
+  }
+  show $problems
+  target spare_dont_touch [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    "$held cells and tie nets dont_touch, $free registers and clock gates free, [llength $problems] problems"
+}
+
+# Spare clocks: each register's and clock gate's clock traced back through the tree's buffers and inverters
+# to a clock port of the level's functional constraints. The only clock gate on the way may be the
+# cluster's own, in front of reg_cg.
+if {"spare_clock" in $spare_targets} {
+  set problems {}
+  set clock_ports {}
+  set constraints [file join [file dirname [info script]] .. constraints ${design}_func.sdc]
+  if {[file readable $constraints]} {
+    set stream [open $constraints]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^\s*create_clock\s.*\[get_ports\s+\{?([A-Za-z0-9_]+)\}?\]} $line -> port]} {
+        lappend clock_ports $port
+      }
+    }
+    close $stream
+  }
+  if {![llength $clock_ports]} {
+    lappend problems "no create_clock on a port in $constraints"
+  }
+  set clocked {}
+  dict for {prefix members} $clusters {
+    foreach suffix {reg reg_cg cg} {
+      if {![dict exists $members $suffix]} {
+        continue
+      }
+      set gate_allowed [expr {$suffix eq "reg_cg" && [dict exists $members cg] ? [dict get $members cg] : ""}]
+      set gate_passed 0
+      set iterm [[dict get $members $suffix] findITerm CLK]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      set port ""
+      set problem ""
+      for {set depth 0} {$depth < 64 && $net ne "NULL" && $port eq "" && $problem eq ""} {incr depth} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $clock_ports} {
+            set port [$bterm getName]
+          }
+        }
+        if {$port ne ""} {
+          break
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          set problem "its clock net [$net getName] has no driver and no clock port"
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          set net NULL
+          foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} {
+              set net [$pin getNet]
+            }
+          }
+        } elseif {[string match ICG* $master] && $driver eq $gate_allowed && !$gate_passed} {
+          set gate_passed 1
+          set net [[$driver findITerm CLK] getNet]
+        } else {
+          set problem "its clock passes [$driver getName] ($master)"
+        }
+      }
+      if {$problem eq "" && $port eq ""} {
+        set problem "its clock reaches no clock port"
+      }
+      if {$problem eq "" && $gate_allowed ne "" && !$gate_passed} {
+        set problem "its clock does not pass its cluster's cg"
+      }
+      if {$problem ne ""} {
+        lappend problems "$prefix$suffix: $problem"
+      } else {
+        dict incr clocked [expr {$gate_passed ? "$port through its cluster's clock gate" : "$port"}]
+      }
+    }
+  }
+  if {!$cluster_count} {
+    lappend problems "no spare clusters"
+  }
+  show $problems
+  set figure [join [lmap {clock count} $clocked {format "%d on %s" $count $clock}] ", "]
+  target spare_clock [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    "registers and clock gates: [expr {$figure eq {} ? {none} : $figure}], [llength $problems] problems"
+}
+
+# Spare reach: every placed register and logic gate within 25 um (Manhattan, centre to centre) of every cell
+# of at least one cluster. Buffers, hold, clock and tie cells, taps, fill, decap and the spares are left out.
+# A cluster's farthest cell from a point is found from the extremes of x + y and x - y over its cells, and
+# clusters are kept in buckets of the limit's size, since only those with a cell in the 3 x 3 buckets
+# around a cell can be within the limit of it.
+if {"spare_reach" in $spare_targets} {
+  set reach_limit 25.0
+  set limit [expr {round($reach_limit * $dbu)}]
+  set extremes {}
+  array unset bucket
+  dict for {prefix members} $clusters {
+    set sums {}
+    set differences {}
+    dict for {suffix inst} $members {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend sums [expr {$x + $y}]
+      lappend differences [expr {$x - $y}]
+      lappend bucket([expr {$x / $limit}],[expr {$y / $limit}]) $prefix
+    }
+    dict set extremes $prefix [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+      [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+  }
+  foreach key [array names bucket] {
+    set bucket($key) [lsort -unique $bucket($key)]
+  }
+
+  set checked 0
+  set beyond {}
+  set worst -1
+  set measured [$block getInsts]
+  if {!$cluster_count} {
+    set measured {}
+  }
+  foreach inst $measured {
+    set master [$inst getMaster]
+    if {![$inst isPlaced] || [$master isBlock] || [$master isPad] || [$master isCover] \
+      || [regexp {^(BUF|HB|ICG|TIE|TAP|FILL|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr checked
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    set column [expr {$x / $limit}]
+    set row [expr {$y / $limit}]
+    set candidates {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[info exists bucket([expr {$column + $dx}],[expr {$row + $dy}])]} {
+          lappend candidates {*}$bucket([expr {$column + $dx}],[expr {$row + $dy}])
+        }
+      }
+    }
+    set best {}
+    set nearest ""
+    foreach scan [list [lsort -unique $candidates] [dict keys $extremes]] {
+      foreach prefix $scan {
+        lassign [dict get $extremes $prefix] sum_min sum_max difference_min difference_max
+        set distance [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set nearest $prefix
+        }
+      }
+      if {$best ne {} && $best <= $limit} {
+        break
+      }
+    }
+    if {$best > $limit} {
+      lappend beyond [list $best [format "%s (%s) is %.2f um from the farthest cell of its nearest cluster %s" \
+        [$inst getName] [$master getName] [expr {double($best) / $dbu}] $nearest]]
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_figure [format "%s (%s) %.2f um from %s" [$inst getName] [$master getName] \
+        [expr {double($best) / $dbu}] $nearest]
+    }
+  }
+  if {!$cluster_count} {
+    target spare_reach FAIL "no spare clusters"
+  } elseif {!$checked} {
+    target spare_reach FAIL "no placed registers or logic gates"
+  } else {
+    show [lmap entry [lsort -integer -decreasing -index 0 $beyond] {lindex $entry 1}]
+    target spare_reach [expr {[llength $beyond] ? "FAIL" : "PASS"}] \
+      [format "worst %s, limit %.0f um, %d of %d registers and logic gates beyond it" \
+        $worst_figure $reach_limit [llength $beyond] $checked]
+  }
+}
+
+# Spare keep-outs: no spare cell in a placement blockage, in a macro's row halo (the level's MACRO_ROWS_HALO_X
+# and _Y from its flow settings) or in the sensor's halo
+if {"spare_keepout" in $spare_targets} {
+  set problems {}
+  set settings {}
+  set config [file join [file dirname [info script]] .. flow $design config.mk]
+  set paths [list $config]
+  if {[file readable $config]} {
+    set stream [open $config]
+    if {[regexp {\ninclude [^\n]*common/common.mk} [read $stream]]} {
+      set paths [list [file join [file dirname $config] .. common common.mk] $config]
+    }
+    close $stream
+  }
+  foreach path $paths {
+    if {![file readable $path]} {
+      continue
+    }
+    set stream [open $path]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^export\s+(MACRO_ROWS_HALO_[XY])\s*\??=\s*([0-9.]+)\s*$} $line -> name value]} {
+        dict set settings $name $value
+      }
+    }
+    close $stream
+  }
+  set areas {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend areas [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![dict exists $settings MACRO_ROWS_HALO_X] || ![dict exists $settings MACRO_ROWS_HALO_Y]} {
+    lappend problems "no MACRO_ROWS_HALO_X and _Y in $config"
+  } else {
+    set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+    set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend areas [list "the halo of [$inst getName]" [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+          [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+      }
+    }
+  }
+  set sensor [$block findInst u_sensor]
+  if {$sensor ne "NULL"} {
+    set box [$sensor getBBox]
+    set halo [expr {round($sensor_halo * $dbu)}]
+    lappend areas [list "the sensor's halo" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set inside 0
+  dict for {prefix members} $clusters {
+    dict for {suffix inst} $members {
+      set box [$inst getBBox]
+      foreach area $areas {
+        lassign $area what x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          lappend problems "$prefix$suffix lies in $what"
+          incr inside
+        }
+      }
+    }
+  }
+  if {!$cluster_count} {
+    lappend problems "no spare clusters"
+  }
+  show $problems
+  target spare_keepout [expr {[llength $problems] ? "FAIL" : "PASS"}] \
+    [format "%d spare cells in %d blockages and halos (macro halo %s x %s um)" $inside [llength $areas] \
+      [expr {[dict exists $settings MACRO_ROWS_HALO_X] ? [dict get $settings MACRO_ROWS_HALO_X] : "?"}] \
+      [expr {[dict exists $settings MACRO_ROWS_HALO_Y] ? [dict get $settings MACRO_ROWS_HALO_Y] : "?"}]]
 }
 
 # Clock insertion delay and skew at the level's own registers at SS, only printed as the flow's stage

@@ -100,12 +100,40 @@ proc clock_port {net} {
   return $port
 }
 
+# Return what drives a net through buffers and inverters: a port's name or a cell's master
+proc net_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "nothing"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp $::buffer $master] && ![regexp $::inverter $master]} {
+      return "cell $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "nothing"
+}
+
 set scan_flop {^SDF}
+set spare {(^|/)spare_[^/]*$}
 set other_flop {^(DFF|DHL|DLL)}
 set buffer {^(BUF|HB)}
 set inverter {^(INV|CKINV)}
 set synchronizer_first {(^|/)u_[^/]*sync[^/]*/stage1($|[$\[])}
 set failures 0
+set is_spare {}
 set out $::env(SCAN_OUT)
 set design $::env(SCAN_DESIGN)
 
@@ -120,17 +148,22 @@ foreach netlist $::env(SCAN_NETLISTS) {
 link_design $design
 set block [ord::get_db_block]
 
-# Sort the sequential cells
+# Sort the sequential cells. Spare registers stay off the chains with SI and SE tied low.
 set scan_flops {}
+set spare_registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp $scan_flop $master]} {
+  if {[regexp $scan_flop $master] && [regexp $spare [shown [$inst getName]]]} {
+    lappend spare_registers $inst
+    dict set is_spare [$inst getId] 1
+  } elseif {[regexp $scan_flop $master]} {
     lappend scan_flops $inst
   } elseif {[regexp $other_flop $master]} {
     fail "[shown [$inst getName]] is a $master, which cannot shift"
   }
 }
-puts "scan-shift: $design has [llength [$block getInsts]] instances and [llength $scan_flops] scan flops"
+puts "scan-shift: $design has [llength [$block getInsts]] instances, [llength $scan_flops] scan flops and\
+ [llength $spare_registers] spare registers"
 
 # Trace each chain from its scan_in port
 set chain 0
@@ -165,6 +198,10 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       if {$end ne "scan_out\[$chain\]"} {
         fail "chain $chain ends on $end, not on scan_out\[$chain\]"
       }
+      break
+    }
+    if {[dict exists $is_spare [$object getId]]} {
+      fail "chain $chain passes the spare register [shown [$object getName]] $where"
       break
     }
     if {[dict exists $on_chain [$object getId]]} {
@@ -230,6 +267,19 @@ foreach flop $scan_flops {
 if {[llength $stray]} {
   fail "[llength $stray] scan flops are on no chain, among them [join [lrange $stray 0 4] {, }]"
 }
+
+# Spare registers: SI and SE from a tie-low cell, never from scan_en
+foreach inst $spare_registers {
+  foreach pin {SI SE} {
+    set source [net_source [[$inst findITerm $pin] getNet]]
+    if {$source eq "port scan_en"} {
+      fail "spare register [shown [$inst getName]] has scan_en on $pin"
+    } elseif {![string match "cell TIELO*" $source]} {
+      fail "spare register [shown [$inst getName]] has $pin from $source, not tied low"
+    }
+  }
+}
+puts "scan-shift: [dict size $on_chain] scan flops on $chain chains, [llength $spare_registers] spare registers off them"
 
 # Write the chains in order, for reading and for the test cases' edits
 file mkdir $out

@@ -23,6 +23,8 @@ cases=(
   "swapped_ends|chain 0 ends on scan_out\[1\], not on scan_out\[0\]"
   "synchronizer_end|chain 1 ends on the synchronizer first stage"
   "scan_enable_low|FAIL chain 1 has [0-9]+ of [0-9]+ bits wrong"
+  "spare_on_chain|chain 0 passes the spare register spare_[^ ]* after 10 flops"
+  "spare_scan_enable|spare register spare_[^ ]* has scan_en on SE"
 )
 
 fail() {

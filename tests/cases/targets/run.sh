@@ -15,7 +15,11 @@ miss() {
   failed=$((failed + 1))
 }
 
-for level in slice root top; do
+# A subset can be run, for example TARGETS_LEVELS="slice root" TARGETS_CASES="spare_*"
+levels=${TARGETS_LEVELS:-slice root top}
+pattern=${TARGETS_CASES:-*}
+
+for level in $levels; do
   stage_variable=TARGETS_STAGE_$level
   stage=${!stage_variable:-${TARGETS_STAGE:-6_final}}
   variant_variable=FINAL_VARIANT_$level
@@ -35,7 +39,8 @@ for level in slice root top; do
     continue
   fi
 
-  for case in tests/cases/targets/$level/*.tcl; do
+  for case in tests/cases/targets/$level/$pattern.tcl; do
+    [ -f "$case" ] || continue
     name=$(basename "$case" .tcl)
     target=${name%%.*}
     log=$out/$level/$name.log
@@ -58,6 +63,10 @@ for level in slice root top; do
   done
 done
 
+if [ $cases -eq 0 ]; then
+  echo "TARGET CASES FAIL: no case matched '$pattern' in $levels"
+  exit 1
+fi
 if [ $failed -gt 0 ]; then
   echo "TARGET CASES FAIL: $failed of $cases"
   exit 1
