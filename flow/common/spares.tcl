@@ -149,6 +149,25 @@ foreach cell $cells {
   }
 }
 set uncovered [lsort -integer -index 1 [lsort -integer -index 0 $uncovered]]
+# Global placement leaves a few cells off the rows (in gaps that detailed placement closes), so such a cell
+# gets its cluster at the nearest legal point instead
+proc nearest_legal {x y} {
+  set best {}
+  set best_distance {}
+  dict for {band boxes} $::row_bands {
+    foreach box $boxes {
+      set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+      set py [expr {min(max($y, [$box yMin] + 1), [$box yMax] - 1)}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {($best_distance eq {} || $distance < $best_distance) && [spare_legal $px $py]} {
+        set best [list $px $py]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+set off_row 0
 while {[llength $uncovered] > 0} {
   set center {}
   foreach cell $uncovered {
@@ -158,15 +177,25 @@ while {[llength $uncovered] > 0} {
     }
   }
   if {$center eq {}} {
-    utl::error FLW 9904 "[llength $uncovered] cells out of reach and none of them at a legal place"
+    set center [nearest_legal {*}[lindex $uncovered 0]]
+    if {$center eq {}} {
+      utl::error FLW 9904 "No legal place for a cluster near [lindex $uncovered 0]"
+    }
+    incr off_row
   }
   lappend centers $center
+  set before [llength $uncovered]
   set uncovered [lmap cell $uncovered {
     if {abs([lindex $cell 0] - [lindex $center 0]) + abs([lindex $cell 1] - [lindex $center 1]) <= $radius} {
       continue
     }
     set cell
   }]
+  if {[llength $uncovered] == $before} {
+    utl::warn FLW 9907 "Cell at [lindex $uncovered 0] is off the rows and farther than the radius from any legal place"
+    set uncovered [lrange $uncovered 1 end]
+  }
+  set centers [lsort -unique $centers]
 }
 
 # Pin edges of the memories and partitions: the side of each macro on which its signal pins lie
@@ -244,11 +273,16 @@ proc spare_cell {name master x y} {
   return $inst
 }
 set counts {}
+set ::spare_untouched {}
 set index 0
 foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
   lassign $center cx cy
   set place [format "x%03dy%03d" [expr {round(double($cx) / $dbu)}] [expr {round(double($cy) / $dbu)}]]
   set prefix spare_${place}_
+  if {[$block findInst ${prefix}tie_lo] ne "NULL"} {
+    utl::warn FLW 9908 "A second cluster at $place is left out"
+    continue
+  }
   set hold 0
   foreach edge $pin_edges {
     if {[edge_distance $cx $cy $edge] <= $hold_reach} {
@@ -273,9 +307,9 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
     dict set cells $suffix [spare_cell $prefix$suffix $master $x $y]
     incr slot
   }
-  set low [odb::dbNet_create $block ${prefix}tie_lo]
+  set low [odb::dbNet_create $block ${prefix}low]
   [[dict get $cells tie_lo] findITerm L] connect $low
-  set low_reg [odb::dbNet_create $block ${prefix}tie_lo_reg]
+  set low_reg [odb::dbNet_create $block ${prefix}low_reg]
   [[dict get $cells tie_lo_reg] findITerm L] connect $low_reg
   foreach {suffix master} $members {
     set inst [dict get $cells $suffix]
@@ -284,10 +318,10 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
         $iterm connect $low
       }
     }
-    $inst setDoNotTouch 1
+    lappend ::spare_untouched $inst
   }
   foreach suffix {tie_lo tie_lo_reg} {
-    [dict get $cells $suffix] setDoNotTouch 1
+    lappend ::spare_untouched [dict get $cells $suffix]
   }
 
   # Registers: data, scan input and scan enable tied low, on the functional clock or the spare gate's
@@ -298,9 +332,9 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
   }
   [$register findITerm CLK] connect $clock
   if {$gated} {
-    set high [odb::dbNet_create $block ${prefix}tie_hi]
+    set high [odb::dbNet_create $block ${prefix}high]
     [[dict get $cells tie_hi] findITerm H] connect $high
-    [dict get $cells tie_hi] setDoNotTouch 1
+    lappend ::spare_untouched [dict get $cells tie_hi]
     set gate [dict get $cells cg]
     [$gate findITerm CLK] connect $clock
     [$gate findITerm ENA] connect $high
@@ -314,13 +348,9 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
     }
     [$gated_register findITerm CLK] connect $gated_clock
   }
-
-  # Keep repair off the tie nets once every pin is joined
-  foreach net [list $low $low_reg] {
-    $net setDoNotTouch 1
-  }
+  lappend ::spare_untouched $low $low_reg
   if {$gated} {
-    $high setDoNotTouch 1
+    lappend ::spare_untouched $high
   }
   dict incr counts clusters
   dict incr counts cells [dict size $cells]
@@ -329,7 +359,12 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
   dict incr counts [$clock getName]
   incr index
 }
-utl::info FLW 9906 "Spare clusters: [dict get $counts clusters] ($grid_count on the grid), [dict get $counts cells] cells,\
+utl::info FLW 9906 "Spare clusters: [dict get $counts clusters] ($grid_count on the grid, $off_row beside cells off the rows), [dict get $counts cells] cells,\
  [dict get $counts hold] with hold buffers, [dict get $counts gated] with a clock gate; clocks [dict remove $counts clusters cells hold gated]"
 
+# Join the supplies, then keep repair off the gates, ties and tie nets. Global connection skips a dont_touch
+# instance, so it must come first.
 global_connect
+foreach object $::spare_untouched {
+  $object setDoNotTouch 1
+}
