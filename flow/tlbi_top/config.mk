@@ -70,8 +70,10 @@ export SLEW_MARGIN = 20
 export SCAN_STITCH_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_finish.tcl
 
-# Spare clusters (flow/common/spares.tcl), as in the partitions, with hold buffers by the partitions' pin edges
-export SPARE_PITCH ?= 20
+# Spare clusters (flow/common/spares.tcl), as in the partitions, with hold buffers by the partitions' pin edges.
+# The top's logic lies in narrow bands, so most clusters come from the cover after the grid whatever its
+# pitch: 58 at 20 um and 47 at 26 um, but still 45 at 32 and 40 um.
+export SPARE_PITCH ?= 26
 export SPARE_RADIUS ?= 20
 export SPARE_GATED ?= 4
 export SPARE_HOLD ?= 10
