@@ -102,14 +102,16 @@ top-finish: top-route
 
 # Slew and timing ECO on the routed top, a flow variant of its own. The router's detours under the root left
 # two nets of the fill station 37 fF long behind BUFx2 drivers, at up to 351 ps of slew at SS against 320 ps,
-# where global routing had them within the 256 ps that the flow repairs to.
+# where global routing had them within the 256 ps that the flow repairs to. Delay cells first bring the port
+# registers' leaves to the registers' mean on the routed extraction (flow/tlbi_top/clock_ports_eco.tcl).
 .PHONY: top-eco
 top-eco: top-finish
 	rm -rf $(top_results) && mkdir -p $(top_results)
 	cp $(top_base_results)/6_1_fill.odb $(top_results)/5_route.odb
 	cp $(top_base_results)/6_1_fill.sdc $(top_results)/5_route.sdc
 	$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 ECO_ROUTE_SESSIONS=1 run
+	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 ECO_ROUTE_SESSIONS=1 \
+	  ECO_CLOCK_TCL=$(CURDIR)/flow/tlbi_top/clock_ports_eco.tcl run
 	$(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco,$(top_results))
 	$(top_orfs) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 

@@ -60,6 +60,11 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 }
 remove_fillers
 global_route -start_incremental
+
+# Level-specific clock edits on the routed extraction, ahead of the repair that times against them
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
 # The top keeps setup slack over its hold buffers, because sign-off read a path 6.5 ps worse than this

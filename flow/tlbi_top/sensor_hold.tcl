@@ -2,13 +2,14 @@
 
 # The sensor's configuration inputs need 300 ps of hold against its reference clock, and the resizer left
 # them 130 ps short. Put delay cells ahead of each input, a round at a time, until its hold slack has the
-# flow's margin and 10 ps more at every corner.
+# flow's margin and 10 ps more at every corner. With the spare clusters placed, cfg[6] needed an eleventh
+# round, so up to 20 are allowed.
 set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
 set pins [get_pins u_sensor/cfg*]
 set added 0
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set short [lsearch -all -inline -not [lmap pin $pins {expr {[get_property $pin slack_min] < $target ? $pin : ""}}] ""]
   if {![llength $short]} {
     break
