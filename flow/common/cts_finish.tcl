@@ -100,6 +100,49 @@ dict for {memory pins} $memories {
 }
 global_connect
 
+# Move each leaf buffer that stands over 10 um from the middle of its registers there, with the tree builder's
+# dummy loads on its net. In the root with spare cells one leaf buffer and its dummy load stood west of a
+# register file and its eight registers east of it, so its net crossed the register file and the registers'
+# clock pins read 76.5 ps of slew at TT against 60 ps. The slice does not set CTS_CENTER_LEAVES.
+if {[info exists ::env(CTS_CENTER_LEAVES)] && $::env(CTS_CENTER_LEAVES) eq "1"} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match SDF* [[$sink_inst getMaster] getName]]} {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      } elseif {[string match clkload* [$sink_inst getName]]} {
+        lappend loads $sink_inst
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > 10 * $dbu} {
+      foreach cell [concat [list $inst] $loads] {
+        $cell setLocation $x $y
+      }
+      incr moved
+    }
+  }
+  utl::info FLW 9505 "Moved $moved leaf buffers to the middle of their registers"
+}
+
 # Order the scan chains by clock leaf
 source $::env(COMMON_DIR)/scan_reorder.tcl
 estimate_parasitics -placement

@@ -33,3 +33,6 @@ export PLACE_DENSITY = 0.53
 
 # Spare clusters at a 17 um pitch, since the core is only 36 um high and a 20 um grid leaves two rows of them
 export SPARE_PITCH = 17
+
+# Leaf buffers beside their registers (flow/common/cts_finish.tcl)
+export CTS_CENTER_LEAVES = 1
