@@ -343,6 +343,183 @@ The top's own cells take 2,247.8 um2, which is 6.8% of its area, and 2,341.5 um2
 
 Release 1.0 (run 032) had the root in the plan's 110:48 shape, 128.95 x 57.51 um, and a north band of 77.51 um, so its die was 350.37 x 333.37 um (116,802.2 um2) with 39,894.1 um2 of top's area and 25,113.1 um2 of rows. Release 1.1 takes 6,622.0 um2 (5.7%) off the die and 6,703.3 um2 off the top's area, all of it from the north band. The spine cannot be narrower than the 50 um site, so it can give up at most its 4 um of margin (about 990 um2), and the gap and the strip are the least that routed in release 1.0.
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a later functional fix of a few dozen gates and a few registers can be made in metal only, on the base layers of this release. Such a fix cannot add, resize or move a cell. It disconnects the inputs of the spares it uses from their tie net and connects them and the open outputs to functional nets, and the rest of the cluster stays tied.
+
+The cluster holds what the levels' logic uses most. In the synthesized netlists (``1_2_yosys.v``) the slice's logic is mostly inverters, NAND2, buffers and AND-OR and OR-AND gates, the root's mostly OAI22, buffers, inverters and OR gates, and the top's own mostly inverters, AND2, buffers, NAND2, OR2 and AND-OR gates. Every register is ``SDFHx1_ASAP7_75t_L``, in the partitions after scan replacement and in the top from synthesis on. The partitions' clock gates are ``ICGx1_ASAP7_75t_R``, and the top has none of its own, so its spare gates are of the same kind. AND-OR and OR-AND functions are built from AOI22, OAI22 and an inverter, so a cluster holds the cells below. Area is the master's LEF size, and leakage is the master's state-independent leakage in the Liberty at TT (0.7 V, 25 C) and at SS (0.63 V, 100 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - clusters
+     - area (um2)
+     - leakage at TT, SS (nW)
+   * - ``tie_lo``, ``tie_lo_reg``
+     - ``TIELOx1_ASAP7_75t_L``
+     - every
+     - 0.044
+     - 0.002, 0.002
+   * - ``inv_x1``
+     - ``INVx1_ASAP7_75t_L``
+     - every
+     - 0.044
+     - 0.50, 4.83
+   * - ``inv_x3``
+     - ``INVx3_ASAP7_75t_L``
+     - every
+     - 0.073
+     - 1.51, 14.50
+   * - ``buf_x2``
+     - ``BUFx2_ASAP7_75t_L``
+     - every
+     - 0.073
+     - 1.34, 12.89
+   * - ``buf_x4``
+     - ``BUFx4_ASAP7_75t_L``
+     - every
+     - 0.102
+     - 2.35, 22.56
+   * - ``nand2_a``, ``nand2_b``
+     - ``NAND2x1_ASAP7_75t_L``
+     - every
+     - 0.087
+     - 0.85, 7.24
+   * - ``nor2_a``, ``nor2_b``
+     - ``NOR2x1_ASAP7_75t_L``
+     - every
+     - 0.087
+     - 0.81, 8.96
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - every
+     - 0.146
+     - 1.66, 15.86
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - every
+     - 0.146
+     - 1.64, 16.35
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - every
+     - 0.160
+     - 2.33, 22.51
+   * - ``reg``
+     - ``SDFHx1_ASAP7_75t_L``
+     - every
+     - 0.365
+     - 2.61, 25.34
+   * - ``hold_a``
+     - ``HB1xp67_ASAP7_75t_L``
+     - seeded within 10 um of a memory's or partition's pin edge
+     - 0.058
+     - 0.50, 4.83
+   * - ``hold_b``
+     - ``HB4xp67_ASAP7_75t_L``
+     - seeded within 10 um of a memory's or partition's pin edge
+     - 0.102
+     - 0.36, 3.50
+   * - ``tie_hi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - every fourth
+     - 0.044
+     - 0.001, 0.001
+   * - ``cg``
+     - ``ICGx1_ASAP7_75t_R``
+     - every fourth
+     - 0.262
+     - 0.32, 4.49
+   * - ``reg_cg``
+     - ``SDFHx1_ASAP7_75t_L``
+     - every fourth
+     - 0.365
+     - 2.61, 25.34
+
+Every cluster has 14 cells of 1.55 um2, which leak 17.3 nW at TT and 167 nW at SS. The hold buffers add 0.16 um2 and the clock gate with its tie and register adds 0.67 um2. The hold buffers are there because a new path into a memory needs hold delay that a metal-only fix cannot add otherwise.
+
+Connections
+~~~~~~~~~~~
+
+The inputs of every gate and hold buffer are on the cluster's ``low`` net, driven by ``tie_lo``, and their outputs are open. The register's D, SI and SE are on ``low_reg``, driven by ``tie_lo_reg``, and its CLK is on the functional clock of the nearest register that is clocked straight from a clock port, so the clock tree buffers it like any other register. In the partitions every spare register and gate is on ``clk``. The clock gate takes the same clock, its ENA is on ``high``, driven by ``tie_hi``, and its SE on ``low_reg``, and its GCLK clocks ``reg_cg`` on the net ``gclk``. The tree builder therefore balances the gate and its register, and a fix that gates a new register only moves ENA from ``high`` to the new enable.
+
+The gates, hold buffers and ties and the three tie nets are dont_touch, so that repair neither uses nor removes them. The registers and the clock gate are left free, because the tree builder must be able to balance them, and it may size them.
+
+Every instance is named ``spare_x<X>y<Y>_<instance>``, where X and Y are the cluster's seed point in whole um from the die's origin, with three digits each (``spare_x031y132_nand2_a`` in the slice). The tie and clock nets take the same prefix (``spare_x031y132_low``). A net never takes the name of a cell, because a Verilog netlist cannot hold both.
+
+Spare registers stay off the scan chains. The chains, the scan ports and the shift timing are therefore made as in release 1.1, and the floorplan check and the scan shift simulation count every register named ``spare_*`` as off the chains and every other scan flop as on one. Note that manufacturing test does not reach a spare register until a fix uses it. Such a fix can also put the register on a chain in metal, because its SI and SE pins are only tied.
+
+Placement
+~~~~~~~~~
+
+The clusters are created after global placement and scan stitching and legalized by detailed placement with the rest of the level's cells. Their seeds lie on a regular grid over the core, 20 um apart in the slice, 17 um apart in the root, whose core is only 36.45 um high, and 26 um apart in the top. The top's logic lies in narrow bands, so most of its clusters come from the cover that follows the grid, and a finer grid only adds clusters (58 at 20 um, 47 at 26 um and 45 at 32 um on the same placement). Each grid point takes the nearest placed register or logic gate within 20 um that stands at a legal place, and a point without one gets no cluster. A further cluster is then seeded wherever such a cell is still more than 20 um from every seed. The cluster's cells stand in rows of four around the seed.
+
+The following rules hold at every level, and the target check (``make check-targets-slice``, ``-root`` and ``-top``) fails on any miss:
+
+* Every placed register and logic gate stands within 25 um of every cell of at least one cluster, measured from centre to centre along x plus y. Buffers, hold buffers, clock gates, ties, taps, fill, decap and the spares themselves do not count. The seeds keep to 20 um, which leaves 5 um for the cluster's own extent and for legalization.
+* No spare stands in a placement blockage, in a macro's halo or in the sensor's halo. The channels between partitions have no rows, so they hold none, and in the top the clusters can only stand in the top's own rows around the root, in the spine and in the south band.
+* Every cluster has the cells in the table above, every spare input is on its cluster's tie net, and dont_touch is set as given above.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The counts were taken on the placed databases (``3_place.odb``) of the slice and the root in the first build with spare cells (commit 1556bce). The top has not been built with spare cells yet, so it has no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid pitch
+     - clusters (on the grid)
+     - with hold buffers
+     - with a clock gate
+     - spare cells
+     - of the placed cells (taps, fill and decap aside)
+     - farthest register or logic gate from a whole cluster
+   * - ``tlbi_slice``
+     - 20 um
+     - 39 (36)
+     - 19
+     - 9
+     - 611
+     - 2.5% of 24,242
+     - 21.8 um
+   * - ``tlbi_root``
+     - 17 um
+     - 23 (22)
+     - 4
+     - 5
+     - 345
+     - 2.5% of 14,019
+     - 21.1 um
+
+The clock load is the spare registers' and gates' clock pins. In the slice these are 48 sinks on the ``clk`` tree (39 registers and 9 gates) and 9 registers behind the spare gates, beside the slice's own 3,954 registers and 11 clock gates. In the root they are 28 sinks (23 registers and 5 gates) and 5 registers, beside 6,354 registers and 64 clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - area (um2)
+     - of the core
+     - leakage at TT
+     - leakage at SS
+     - clock pins
+   * - ``tlbi_slice``
+     - 69.4
+     - 0.42% of 16,690.9 um2
+     - 0.72 uW
+     - 6.95 uW
+     - 57
+   * - ``tlbi_root``
+     - 39.5
+     - 0.56% of 6,999.3 um2
+     - 0.42 uW
+     - 4.03 uW
+     - 33
+
 Power
 -----
 

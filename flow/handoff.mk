@@ -14,29 +14,35 @@ handoff_sdc = rm -f $(CURDIR)/$(HANDOFF_WORK)/$(1)/$(1)_$(3).sdc && \
   VIEW_ODB=$(call final_results,$(1),$(2))/6_final.odb VIEW_SPEF=$(VIEW_BUILD)/$(1)/$(1)_tt.spef \
   VIEW_DIR=$(CURDIR)/$(HANDOFF_WORK)/$(1) VIEW_MODE=$(3) run
 
-# Collect every view from the views folders (make slice-views root-views top-views pin-order) and fail on
-# any that is missing or empty, or where the slice's views or the top's pin table differ from release 1.0
+# Collect every view from the views folders (make slice-views root-views top-views pin-order) and fail on any
+# that is missing or empty, or where a level's pins or outline differ from the release's in
+# views/release_$(HANDOFF_RELEASE)
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_INPUTS = HANDOFF_RELEASE=$(HANDOFF_RELEASE) \
+  HANDOFF_SLICE_ODB=$(call final_results,tlbi_slice,slice)/6_final.odb \
+  HANDOFF_ROOT_ODB=$(call final_results,tlbi_root,root)/6_final.odb HANDOFF_TOP_ODB=$(top_results)/6_final.odb
 .PHONY: handoff handoff-cases release-reference
 handoff:
 	$(call handoff_sdc,tlbi_slice,slice,func)
 	$(call handoff_sdc,tlbi_slice,slice,shift)
 	$(call handoff_sdc,tlbi_root,root,func)
 	$(call handoff_sdc,tlbi_root,root,shift)
-	HANDOFF_OUT=$(HANDOFF) HANDOFF_VIEWS=$(VIEW_BUILD) HANDOFF_SDC=$(HANDOFF_WORK) HANDOFF_SENSOR=views scripts/handoff.sh
+	HANDOFF_OUT=$(HANDOFF) HANDOFF_VIEWS=$(VIEW_BUILD) HANDOFF_SDC=$(HANDOFF_WORK) HANDOFF_SENSOR=views \
+	  $(HANDOFF_INPUTS) scripts/handoff.sh
 
-# Copies of the views with one missing, empty or unlike release 1.0, each of which must fail
+# Copies of the views with one missing or empty, or with a pin or the outline unlike the release's, each of which
+# must fail
 HANDOFF_VIEWS ?= $(VIEW_BUILD)
 HANDOFF_SDC ?= $(HANDOFF_WORK)
 HANDOFF_CASES_OUT ?= build/handoff_cases
 handoff-cases:
 	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SENSOR=views HANDOFF_CASES_OUT=$(HANDOFF_CASES_OUT) \
-	  tests/cases/handoff/run.sh
+	  $(HANDOFF_INPUTS) tests/cases/handoff/run.sh
 
-# Write release 1.0's slice digests and top pin table into views/release_1.0 from that release's build
-# folder (make release-reference RELEASE_BUILD=FOLDER)
-RELEASE ?= 1.0
-RELEASE_RUN ?= 032
-RELEASE_COMMIT ?= 11724bb
+# Write a release's pin tables and outline into views/release_RELEASE: after a release run from its hand-off folder,
+# with its view digests (make release-reference RELEASE=1.2 RELEASE_RUN=RUN RELEASE_COMMIT=COMMIT
+# RELEASE_BUILD=FOLDER), or from a build through placement (RELEASE_FROM=placed), as release 1.1's were written
+RELEASE_FROM ?= handoff
 release-reference:
 	RELEASE_BUILD=$(RELEASE_BUILD) RELEASE=$(RELEASE) RELEASE_RUN=$(RELEASE_RUN) RELEASE_COMMIT=$(RELEASE_COMMIT) \
-	  scripts/release_reference.sh
+	  RELEASE_FROM=$(RELEASE_FROM) scripts/release_reference.sh

@@ -9,8 +9,13 @@ views=${HANDOFF_VIEWS:-build/views}
 written=${HANDOFF_SDC:-build/handoff_work}
 sensor=${HANDOFF_SENSOR:-views}
 out=${HANDOFF_OUT:-build/handoff}
-release=${HANDOFF_RELEASE:-1.0}
+release=${HANDOFF_RELEASE:-1.1}
 reference=${HANDOFF_REFERENCE:-views/release_$release}
+declare -A databases=(
+  [tlbi_slice]=${HANDOFF_SLICE_ODB:-}
+  [tlbi_root]=${HANDOFF_ROOT_ODB:-}
+  [tlbi_top]=${HANDOFF_TOP_ODB:-}
+)
 name=handoff
 failures=()
 
@@ -94,63 +99,84 @@ for corner in ss tt ff; do
 done
 collect "$sensor/$level.v" "$level/$level.v"
 
-# Compare the slice's views by digest
-say "comparing with release $release in $reference"
-digests=$reference/tlbi_slice.digests
-collected() {
-  awk -v target="$1" '$3 == target { print $2 }' "$out/MANIFEST.partial" 2> /dev/null
-}
-if present "$digests"; then
-  for target in tlbi_slice/tlbi_slice.gds tlbi_slice/tlbi_slice.lef tlbi_slice/tlbi_slice_ss.lib \
-    tlbi_slice/tlbi_slice_tt.lib tlbi_slice/tlbi_slice_ff.lib tlbi_slice/tlbi_slice.v; do
-    expected=$(awk -v target="$target" '!/^#/ && $2 == target { print $1 }' "$digests")
-    actual=$(collected "$target")
-    if ! [[ $expected =~ ^[0-9a-f]{64}$ ]]; then
-      failures+=("no release $release digest of $target in $digests")
-      say "$target: no release $release digest in $digests"
-    elif [ -z "$actual" ]; then
-      failures+=("$target not collected, so not compared with release $release")
-      say "$target: not collected, so not compared"
-    elif [ "$actual" = "$expected" ]; then
-      say "$target: same as release $release"
-    else
-      failures+=("$target differs from release $release")
-      say "$target: differs from release $release (digest ${actual:0:16}, release $release ${expected:0:16})"
-    fi
-  done
-fi
-
-# Compare the top's pin table by bus
-target=tlbi_top/tlbi_top_pins.txt
-pins_reference=$reference/tlbi_top_pins.txt
-pin_rows() {
-  awk '!/^#/ && NF == 10 && $2 ~ /^[0-9]+$/' "$1"
-}
-if present "$pins_reference"; then
-  if [ -z "$(pin_rows "$pins_reference")" ]; then
-    failures+=("no pin rows in $pins_reference")
-    say "$target: no pin rows in $pins_reference"
-  elif [ -z "$(collected "$target")" ]; then
-    failures+=("$target not collected, so not compared with release $release")
-    say "$target: not collected, so not compared"
-  elif grep -v '^#' "$pins_reference" | cmp -s - "$out/$target"; then
-    say "$target: same as release $release"
-  else
-    buses=$(awk 'FNR == NR { reference[$1] = $0; next }
-      { table[$1] = $0 }
-      END {
-        for (bus in reference) {
-          if (!(bus in table)) print bus " missing"
-          else if (table[bus] != reference[bus]) print bus
-        }
-        for (bus in table) if (!(bus in reference)) print bus " added"
-      }' <(pin_rows "$pins_reference") <(pin_rows "$out/$target") | sort | paste -s -d ',' | sed 's/,/, /g')
-    failures+=("$target differs from release $release in ${buses:-its header or summary line}")
-    say "$target: differs from release $release in ${buses:-its header or summary line}"
+# Write each level's pin shapes and outline: the partitions' pins from their abstracts as handed off, the
+# top's from its final database, and every outline from the final database
+tables=$(mktemp -d)
+trap 'rm -rf "$tables"' EXIT
+for level in tlbi_slice tlbi_root tlbi_top; do
+  database=${databases[$level]}
+  abstract=
+  if [ -z "$database" ]; then
+    failures+=("no final database of $level named, so its pins are not compared")
+    say "$level: no final database named"
+    continue
   fi
-fi
+  present "$database" || continue
+  if [ "$level" != tlbi_top ]; then
+    abstract=$out/$level/$level.lef
+    if [ ! -s "$abstract" ]; then
+      failures+=("$level/$level.lef not collected, so its pins are not compared")
+      say "$level: abstract not collected, so its pins are not compared"
+      continue
+    fi
+  fi
+  say "$level: pin shapes from ${abstract:-$database}, outline from $database"
+  if ! PIN_TABLE_ODB=$database PIN_TABLE_LEF=$abstract PIN_TABLE_OUT=$tables/${level}_pin_shapes.txt \
+    timeout 1800 openroad -no_splash -threads 1 -exit scripts/pin_table.tcl > "$tables/$level.log" 2>&1 ||
+    ! grep -q '^PIN TABLE: ' "$tables/${level}_pin_shapes.txt" 2> /dev/null; then
+    failures+=("no pin table of $level")
+    say "$level: no pin table, the last lines of its log:"
+    tail -n 5 "$tables/$level.log"
+    continue
+  fi
+  collect "$tables/${level}_pin_shapes.txt" "$level/${level}_pin_shapes.txt"
+done
 
-# Write the manifest only when nothing failed
+# Compare every level's pin shapes and outline with the release's, row by row
+say "comparing pins and outline with release $release in $reference"
+table_rows() {
+  awk '!/^#/ && NF' "$1"
+}
+for level in tlbi_slice tlbi_root tlbi_top; do
+  target=$level/${level}_pin_shapes.txt
+  expected=$reference/${level}_pin_shapes.txt
+  present "$expected" || continue
+  if ! grep -q '^pin ' "$expected"; then
+    failures+=("no pin rows in $expected")
+    say "$target: no pin rows in $expected"
+    continue
+  fi
+  if [ ! -s "$out/$target" ]; then
+    failures+=("$target not written, so not compared with release $release")
+    say "$target: not written, so not compared"
+    continue
+  fi
+  if cmp -s <(table_rows "$expected") <(table_rows "$out/$target"); then
+    say "$target: same as release $release ($(tail -n 1 "$out/$target" | sed 's/^PIN TABLE: //'))"
+    continue
+  fi
+
+  # Name the outline rows and the pins that differ
+  differences=$(awk '
+    $1 == "pin" { key = $2 } $1 != "pin" { key = $1 } $1 == "PIN" { key = "pin count" }
+    FNR == NR { expected[key] = expected[key] $0 "\n"; next }
+    { actual[key] = actual[key] $0 "\n" }
+    END {
+      for (key in expected) {
+        if (!(key in actual)) print key " missing"
+        else if (actual[key] != expected[key]) print key
+      }
+      for (key in actual) if (!(key in expected)) print key " added"
+    }' <(table_rows "$expected") <(table_rows "$out/$target") | sort)
+  count=$(printf '%s\n' "$differences" | grep -c .)
+  listed=$(printf '%s\n' "$differences" | head -n 8 | paste -s -d ',' | sed 's/,/, /g')
+  [ "$count" -gt 8 ] && listed="$listed and $((count - 8)) more"
+  failures+=("$target differs from release $release in $listed")
+  say "$target: differs from release $release in $listed, first rows (< release $release, > this build):"
+  diff <(table_rows "$expected") <(table_rows "$out/$target") | grep '^[<>]' | head -n 8
+done
+
+# Write the manifest and the views' digests only when nothing failed
 if [ "${#failures[@]}" -ne 0 ]; then
   rm -f "$out/MANIFEST.partial"
   for failure in "${failures[@]}"; do
@@ -161,7 +187,15 @@ if [ "${#failures[@]}" -ne 0 ]; then
   exit 1
 fi
 mv "$out/MANIFEST.partial" "$out/MANIFEST"
+commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no 2> /dev/null)" ]; then
+  commit="$commit with uncommitted changes"
+fi
+{
+  echo "# Digests of the hand-off views of commit $commit, GDS time stamps ignored"
+  awk '{ print $2 "  " $3 }' "$out/MANIFEST"
+} > "$out/DIGESTS"
 count=$(wc -l < "$out/MANIFEST")
 bytes=$(awk '{ total += $1 } END { print total }' "$out/MANIFEST")
-say "$count views, $((bytes / 1048576)) MB, listed in $out/MANIFEST"
+say "$count views, $((bytes / 1048576)) MB, listed in $out/MANIFEST, digests in $out/DIGESTS"
 say PASS
