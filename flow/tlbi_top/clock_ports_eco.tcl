@@ -6,6 +6,9 @@
 # port register beyond the tolerance takes one step a round along the tree's own delay ladder: a late leaf
 # makes its delay cell faster or drops it, an early one makes it slower or gets one. The new nets are short
 # and carry no parasitics until they are routed.
+# Only clk is balanced so. On the early top the same edits on hclk put delay cells on its long branches, whose
+# rerouted nets then gave one of them 370 ps and hclk a spread of 366 ps, while its port registers had stood
+# within 18 ps of the mean, as ref_clk's did.
 source $::env(TOP_DIR)/summary.tcl
 
 set block [ord::get_db_block]
@@ -52,7 +55,7 @@ set slower 0
 set faster 0
 set added 0
 set dropped 0
-foreach clock {clk hclk ref_clk} {
+foreach clock {clk} {
   for {set round 0} {$round < 8} {incr round} {
     set offsets [port_leaf_offsets $clock $ports]
     set off [dict filter $offsets script {leaf offset} {expr {abs($offset) > $tolerance}}]
