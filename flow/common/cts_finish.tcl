@@ -140,7 +140,7 @@ if {[info exists ::env(CTS_CENTER_LEAVES)] && $::env(CTS_CENTER_LEAVES) eq "1"} 
       incr moved
     }
   }
-  utl::info FLW 9505 "Moved $moved leaf buffers to the middle of their registers"
+  utl::info FLW 9509 "Moved $moved leaf buffers to the middle of their registers"
 }
 
 # Order the scan chains by clock leaf
