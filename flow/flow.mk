@@ -64,7 +64,9 @@ root-finish:
 	$(call orfs,tlbi_root,root) finish
 
 # Timing ECO on the routed partition. Each round is a flow variant of its own that starts from the
-# previous variant's filled database and extraction, and ends in its own 6_final database and GDS.
+# previous variant's filled database and extraction, and ends in its own 6_final database and GDS. It routes in
+# the ECO route's sessions (eco_route in flow/top.mk), because the slice's first round with spare cells
+# stopped on a pin without an access point (DRT-1231) in the session of its repair.
 variant_results = $(FLOW_BUILD)/$(2)/results/asap7/$(1)/$(3)
 partition_eco = rm -rf $(call variant_results,$(1),$(2),$(4)) && mkdir -p $(call variant_results,$(1),$(2),$(4)) && \
   cp $(call variant_results,$(1),$(2),$(3))/6_1_fill.odb $(call variant_results,$(1),$(2),$(4))/5_route.odb && \
@@ -72,8 +74,22 @@ partition_eco = rm -rf $(call variant_results,$(1),$(2),$(4)) && mkdir -p $(call
   $(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=$(4) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
     RUN_LOG_NAME_STEM=eco ECO_SPEF=$(call variant_results,$(1),$(2),$(3))/6_final.spef \
     ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(4)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(4)) run && \
+  $(call eco_route,$(call orfs,$(1),$(2),$(ROUTE_CORES_$(2))) FLOW_VARIANT=$(4),$(call variant_results,$(1),$(2),$(4))) && \
   test -s $(call variant_results,$(1),$(2),$(4))/6_1_fill.odb && \
   $(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report do-gds
+
+# Router marker repair on the routed root, a flow variant of its own (flow/common/drc_repair.tcl): the signal
+# nets in the markers of a fresh check are routed again in the ECO route's sessions (eco_route in flow/top.mk)
+root_drc_results = $(call variant_results,tlbi_root,root,drc)
+.PHONY: root-drc
+root-drc: root-base
+	rm -rf $(root_drc_results) && mkdir -p $(root_drc_results)
+	cp $(call variant_results,tlbi_root,root,base)/6_1_fill.odb $(root_drc_results)/5_route.odb
+	cp $(call variant_results,tlbi_root,root,base)/6_1_fill.sdc $(root_drc_results)/5_route.sdc
+	$(call orfs,tlbi_root,root,$(ROUTE_CORES_root)) FLOW_VARIANT=drc RUN_SCRIPT=$(CURDIR)/flow/common/drc_repair.tcl \
+	  RUN_LOG_NAME_STEM=drc_repair run
+	$(call eco_route,$(call orfs,tlbi_root,root,$(ROUTE_CORES_root)) FLOW_VARIANT=drc,$(root_drc_results))
+	$(call orfs,tlbi_root,root) FLOW_VARIANT=drc do-6_final.sdc do-6_report do-gds
 
 # The final database of each partition: the last ECO round's, or the base flow's where no ECO is needed.
 # The slice's first round repairs slew and timing, and its second repairs timing on the first's extraction,
@@ -81,7 +97,7 @@ partition_eco = rm -rf $(call variant_results,$(1),$(2),$(4)) && mkdir -p $(call
 # 75% of the limit, since sign-off's extraction read the fill write enable's nets 15% heavier than the flow's.
 ECO_SLEW_MARGIN_eco3 = 25
 FINAL_VARIANT_slice ?= eco3
-FINAL_VARIANT_root ?= base
+FINAL_VARIANT_root ?= drc
 final_results = $(call variant_results,$(1),$(2),$(FINAL_VARIANT_$(2)))
 
 .PHONY: slice-base root-base slice-eco slice-eco2 slice-eco3

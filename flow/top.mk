@@ -110,7 +110,7 @@ top-eco: top-finish
 	cp $(top_base_results)/6_1_fill.odb $(top_results)/5_route.odb
 	cp $(top_base_results)/6_1_fill.sdc $(top_results)/5_route.sdc
 	$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 ECO_ROUTE_SESSIONS=1 \
+	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 \
 	  ECO_CLOCK_TCL=$(CURDIR)/flow/tlbi_top/clock_ports_eco.tcl run
 	$(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco,$(top_results))
 	$(top_orfs) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

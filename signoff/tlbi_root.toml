@@ -4,8 +4,8 @@ design = "designs/tlbi_root.json"
 
 [files]
 synth = "build/flow/root/results/asap7/tlbi_root/base/1_2_yosys.v"
-odb = "build/flow/root/results/asap7/tlbi_root/base/6_final.odb"
-gds = "build/flow/root/results/asap7/tlbi_root/base/6_final.gds"
+odb = "build/flow/root/results/asap7/tlbi_root/drc/6_final.odb"
+gds = "build/flow/root/results/asap7/tlbi_root/drc/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -109,32 +109,8 @@ utl::info FLW 9601 "Rerouting [dict size $changed] nets"
 
 global_route -end_incremental
 
-# The top routes in sessions of its own (eco_route.tcl), so that a route that stops on a pin without an access
-# point (DRT-1231) starts again from this database, not in the session that stopped: such a restart left
-# 2,032 violations in the top's run 036. The partitions' rounds have not stopped so, and route here as in
-# release 1.0, which keeps the slice's views the same.
-if {[info exists ::env(ECO_ROUTE_SESSIONS)] && $::env(ECO_ROUTE_SESSIONS) eq "1"} {
-  orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_eco_grt.sdc
-} else {
-  source [file join [file dirname [info script]] route_drc.tcl]
-  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-  # The round ends only with a clean route
-  set violations [route_violation_count $drc_report]
-  if {$violations != 0} {
-    error "FLW-9604: the ECO route ends with $violations violations, listed in $drc_report"
-  }
-  utl::info FLW 9605 "The ECO route ends with no violation"
-
-  # Fill and connect the supplies again
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  # Write the patched database. The final report extracts it and times it again.
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-}
+# Route in sessions of their own (eco_route.tcl), so that a route that stops on a pin without an access point
+# (DRT-1231) starts again from this database, not in the session that stopped: such a restart left 2,032
+# violations in the top's run 036, and the slice's first round with spare cells stopped so.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_grt.sdc
