@@ -7,18 +7,18 @@ tlbi_root,bench_lookup_fill_rate_pct,100
 tlbi_root,bench_lookup_rate_pct,100
 tlbi_root,bench_walk_lookup_rate_pct,50
 tlbi_root,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_root,cell_area_um2,3590.16
+tlbi_root,cell_area_um2,3654.23
 tlbi_root,core_area_um2,6999.27
 tlbi_root,die_area_um2,7497.44
 tlbi_root,excepted_endpoints,0
 tlbi_root,exceptions,2
-tlbi_root,hold_slack_ns,0.007055
+tlbi_root,hold_slack_ns,0.001118
 tlbi_root,period_ns,1
-tlbi_root,power_mw,18.2269
-tlbi_root,setup_slack_ns,0.194997
+tlbi_root,power_mw,18.6461
+tlbi_root,setup_slack_ns,0.189941
 tlbi_root,synth_cells,13266
 tlbi_root,timed_endpoints,26594
-tlbi_root,wire_length_um,145358
+tlbi_root,wire_length_um,146366
 tlbi_slice,bench_discarded_fill_pct,19.5
 tlbi_slice,bench_fill_rate_pct,50
 tlbi_slice,bench_full_scan_cycles,511
