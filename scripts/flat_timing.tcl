@@ -389,6 +389,39 @@ report_clock_latency >> $out/clocks.rpt
 report_clock_skew -setup >> $out/clocks.rpt
 report_clock_skew -hold >> $out/clocks.rpt
 
+# Count the endpoints of each level with room for a metal-only fix: at least FLAT_ROOM_SETUP ps of setup
+# slack in a run at SS, at least FLAT_ROOM_HOLD ps of hold slack in a run at FF
+set room_check [dict get {ss setup tt {} ff hold} $corner]
+if {$room_check ne ""} {
+  set side [expr {$room_check eq "setup" ? "max" : "min"}]
+  set threshold [parameter [expr {$room_check eq "setup" ? "FLAT_ROOM_SETUP" : "FLAT_ROOM_HOLD"}] \
+    [expr {$room_check eq "setup" ? 50 : 20}]]
+  set room {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack]} {
+      lappend failures "no $room_check slack for endpoint [get_full_name $pin]"
+      break
+    }
+    set level [expr {[$pin is_top_level_port] ? "top" : [level $pin]}]
+    dict incr room "$level total"
+    if {$slack >= 1e20} {
+      dict incr room "$level untimed"
+    } elseif {$slack >= $threshold} {
+      dict incr room "$level room"
+    }
+  }
+  set stream [open $out/room.rpt w]
+  puts $stream [format "%-10s %10s %10s %16s" level endpoints untimed "$room_check >= $threshold ps"]
+  foreach level [lsort -unique [lmap key [dict keys $room] {lindex $key 0}]] {
+    set counts [lmap kind {total untimed room} {expr {[dict exists $room "$level $kind"] ? [dict get $room "$level $kind"] : 0}}]
+    set row [format "%-10s %10d %10d %16d" $level {*}$counts]
+    puts $stream $row
+    say "room $row"
+  }
+  close $stream
+}
+
 # Write the boundary slack of each port group and the clock arrivals that the budgets count from
 source scripts/boundary_slack.tcl
 close [open $out/boundary.rpt w]
