@@ -11,7 +11,7 @@
 #   SPARE_RADIUS   Manhattan distance in um from a cluster's centre within which it covers a cell; the
 #                  target check allows 25 um to the cluster's farthest cell, and the rest is left for the
 #                  cluster's own extent and legalization
-#   SPARE_GATED    every how many clusters one carries a clock gate with a spare register of its own
+#   SPARE_GATED    every how many clusters one carries a clock gate with a spare register of its own, or 0
 #   SPARE_HOLD     Manhattan distance in um from a memory's or partition's pin edge within which a cluster
 #                  carries hold buffers
 
@@ -290,7 +290,7 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
       break
     }
   }
-  set gated [expr {$index % $gated_every == $gated_every - 1}]
+  set gated [expr {$gated_every > 0 && $index % $gated_every == $gated_every - 1}]
   set members $spare_logic
   if {$hold} {
     lappend members {*}$spare_hold

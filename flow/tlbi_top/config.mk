@@ -75,7 +75,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_finish.tcl
 # pitch: 58 at 20 um and 47 at 26 um, but still 45 at 32 and 40 um.
 export SPARE_PITCH ?= 26
 export SPARE_RADIUS ?= 20
-export SPARE_GATED ?= 4
+# The top has no clock gate of its own, so its clusters carry none. Its spare gates formed a clock tree of their
+# own, whose root in the strip the register delay chain fed across the root partition (68 M5 overflows).
+export SPARE_GATED ?= 0
 export SPARE_HOLD ?= 10
 export HOLD_SLACK_MARGIN = 10
 
