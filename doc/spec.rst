@@ -348,7 +348,7 @@ Spare cells
 
 Every level carries clusters of spare cells, so that a later functional fix of a few dozen gates and a few registers can be made in metal only, on the base layers of this release. Such a fix cannot add, resize or move a cell. It disconnects the inputs of the spares it uses from their tie net and connects them and the open outputs to functional nets, and the rest of the cluster stays tied.
 
-The cluster holds what the levels' logic uses most. In the synthesized netlists (``1_2_yosys.v``) the slice's logic is mostly inverters, NAND2, buffers and AND-OR and OR-AND gates, the root's mostly OAI22, buffers, inverters and OR gates, and the top's own mostly inverters, AND2, buffers, NAND2, OR2 and AND-OR gates. Every register is ``SDFHx1_ASAP7_75t_L``, in the partitions after scan replacement and in the top from synthesis on. The partitions' clock gates are ``ICGx1_ASAP7_75t_R``, and the top has none of its own, so its spare gates are of the same kind. AND-OR and OR-AND functions are built from AOI22, OAI22 and an inverter, so a cluster holds the cells below. Area is the master's LEF size, and leakage is the master's state-independent leakage in the Liberty at TT (0.7 V, 25 C) and at SS (0.63 V, 100 C).
+The cluster holds what the levels' logic uses most. In the synthesized netlists (``1_2_yosys.v``) the slice's logic is mostly inverters, NAND2, buffers and AND-OR and OR-AND gates, the root's mostly OAI22, buffers, inverters and OR gates, and the top's own mostly inverters, AND2, buffers, NAND2, OR2 and AND-OR gates. Every register is ``SDFHx1_ASAP7_75t_L``, in the partitions after scan replacement and in the top from synthesis on. The partitions' clock gates are ``ICGx1_ASAP7_75t_R``. The top has no clock gate of its own, so its clusters carry none. Spare gates there formed a clock tree of their own, whose root the top's register delay chain fed across the root partition, and global routing overflowed on it. AND-OR and OR-AND functions are built from AOI22, OAI22 and an inverter, so a cluster holds the cells below. Area is the master's LEF size, and leakage is the master's state-independent leakage in the Liberty at TT (0.7 V, 25 C) and at SS (0.63 V, 100 C).
 
 .. list-table::
    :header-rows: 1
@@ -425,17 +425,17 @@ The cluster holds what the levels' logic uses most. In the synthesized netlists 
      - 0.36, 3.50
    * - ``tie_hi``
      - ``TIEHIx1_ASAP7_75t_L``
-     - every fourth
+     - every fourth in the partitions
      - 0.044
      - 0.001, 0.001
    * - ``cg``
      - ``ICGx1_ASAP7_75t_R``
-     - every fourth
+     - every fourth in the partitions
      - 0.262
      - 0.32, 4.49
    * - ``reg_cg``
      - ``SDFHx1_ASAP7_75t_L``
-     - every fourth
+     - every fourth in the partitions
      - 0.365
      - 2.61, 25.34
 
@@ -444,7 +444,7 @@ Every cluster has 14 cells of 1.55 um2, which leak 17.3 nW at TT and 167 nW at S
 Connections
 ~~~~~~~~~~~
 
-The inputs of every gate and hold buffer are on the cluster's ``low`` net, driven by ``tie_lo``, and their outputs are open. The register's D, SI and SE are on ``low_reg``, driven by ``tie_lo_reg``, and its CLK is on the functional clock of the nearest register that is clocked straight from a clock port, so the clock tree buffers it like any other register. In the partitions every spare register and gate is on ``clk``. The clock gate takes the same clock, its ENA is on ``high``, driven by ``tie_hi``, and its SE on ``low_reg``, and its GCLK clocks ``reg_cg`` on the net ``gclk``. The tree builder therefore balances the gate and its register, and a fix that gates a new register only moves ENA from ``high`` to the new enable.
+The inputs of every gate and hold buffer are on the cluster's ``low`` net, driven by ``tie_lo``, and their outputs are open. The register's D, SI and SE are on ``low_reg``, driven by ``tie_lo_reg``, and its CLK is on the functional clock of the nearest register that is clocked straight from a clock port, so the clock tree buffers it like any other register. In the partitions every spare register and gate is on ``clk``, and in the top a cluster takes ``clk``, ``hclk`` or ``ref_clk`` after its nearest register. The clock gate takes the same clock, its ENA is on ``high``, driven by ``tie_hi``, and its SE on ``low_reg``, and its GCLK clocks ``reg_cg`` on the net ``gclk``. The tree builder therefore balances the gate and its register, and a fix that gates a new register only moves ENA from ``high`` to the new enable.
 
 The gates, hold buffers and ties and the three tie nets are dont_touch, so that repair neither uses nor removes them. The registers and the clock gate are left free, because the tree builder must be able to balance them, and it may size them.
 
