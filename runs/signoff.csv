@@ -27,18 +27,18 @@ tlbi_slice,bench_lookup_fill_rate_pct,100
 tlbi_slice,bench_lookup_rate_pct,100
 tlbi_slice,bench_walk_lookup_rate_pct,50
 tlbi_slice,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_slice,cell_area_um2,3609.48
+tlbi_slice,cell_area_um2,3700.37
 tlbi_slice,core_area_um2,16690.9
 tlbi_slice,die_area_um2,17373
 tlbi_slice,excepted_endpoints,0
 tlbi_slice,exceptions,2
-tlbi_slice,hold_slack_ns,0.004831
+tlbi_slice,hold_slack_ns,0.00997
 tlbi_slice,period_ns,1
-tlbi_slice,power_mw,62.4515
-tlbi_slice,setup_slack_ns,0.01002
+tlbi_slice,power_mw,63.241
+tlbi_slice,setup_slack_ns,0.015449
 tlbi_slice,synth_cells,24084
 tlbi_slice,timed_endpoints,17054
-tlbi_slice,wire_length_um,200938
+tlbi_slice,wire_length_um,201632
 tlbi_top,bench_discarded_fill_pct,19.5
 tlbi_top,bench_fill_rate_pct,50
 tlbi_top,bench_full_scan_cycles,511
