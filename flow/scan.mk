@@ -5,7 +5,7 @@
 SCAN_BUILD = $(CURDIR)/build/scan
 SCAN_NETLIST_slice ?= build/flow/slice/results/asap7/tlbi_slice/$(FINAL_VARIANT_slice)/6_final.v
 SCAN_NETLIST_root ?= build/flow/root/results/asap7/tlbi_root/$(FINAL_VARIANT_root)/6_final.v
-SCAN_NETLIST_top ?= build/flow/top/results/asap7/tlbi_top/eco/6_final.v
+SCAN_NETLIST_top ?= build/flow/top/results/asap7/tlbi_top/$(FINAL_VARIANT_top)/6_final.v
 SCAN_THREADS ?= 2
 export SCAN_THREADS
 

@@ -38,8 +38,8 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_base_results = $(TOP_BUILD)/results/asap7/tlbi_top/base
 top_logs = $(TOP_BUILD)/logs/asap7/tlbi_top/base
 
-# The top's final database is its ECO round's
-FINAL_VARIANT_top ?= eco
+# The top's final database is its second ECO round's
+FINAL_VARIANT_top ?= eco2
 top_results = $(TOP_BUILD)/results/asap7/tlbi_top/$(FINAL_VARIANT_top)
 
 # Abstracts from each partition's database at a stage, one corner a session. A stage from the clock tree on
@@ -104,16 +104,23 @@ top-finish: top-route
 # two nets of the fill station 37 fF long behind BUFx2 drivers, at up to 351 ps of slew at SS against 320 ps,
 # where global routing had them within the 256 ps that the flow repairs to. Delay cells first bring the port
 # registers' leaves to the registers' mean on the routed extraction (flow/tlbi_top/clock_ports_eco.tcl).
-.PHONY: top-eco
+top_eco_round = rm -rf $(TOP_BUILD)/results/asap7/tlbi_top/$(2) && mkdir -p $(TOP_BUILD)/results/asap7/tlbi_top/$(2) && \
+  cp $(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_1_fill.odb $(TOP_BUILD)/results/asap7/tlbi_top/$(2)/5_route.odb && \
+  cp $(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_1_fill.sdc $(TOP_BUILD)/results/asap7/tlbi_top/$(2)/5_route.sdc && \
+  $(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+    ECO_SPEF=$(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 \
+    ECO_CLOCK_TCL=$(3) run && \
+  $(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2),$(TOP_BUILD)/results/asap7/tlbi_top/$(2)) && \
+  $(top_orfs) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+
+# A second round repairs slew and timing on the first round's extraction. With spare cells, the first round's
+# reroute drew a station's net from the spine to the west corridor 70 fF long behind a BUFx2 (542 ps of slew,
+# setup -475.1 ps at SS), where the base route had left the top at -21.3 ps.
+.PHONY: top-eco top-eco2
 top-eco: top-finish
-	rm -rf $(top_results) && mkdir -p $(top_results)
-	cp $(top_base_results)/6_1_fill.odb $(top_results)/5_route.odb
-	cp $(top_base_results)/6_1_fill.sdc $(top_results)/5_route.sdc
-	$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(top_base_results)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 \
-	  ECO_CLOCK_TCL=$(CURDIR)/flow/tlbi_top/clock_ports_eco.tcl run
-	$(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco,$(top_results))
-	$(top_orfs) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call top_eco_round,base,eco,$(CURDIR)/flow/tlbi_top/clock_ports_eco.tcl)
+top-eco2: top-eco
+	$(call top_eco_round,eco,eco2,)
 
 # The ECO's detailed route, in sessions of its own (flow/common/eco_route.tcl): a session that stops on a pin
 # without an access point notes the pin's instance, and the next one routes again. Up to four sessions; the
@@ -154,7 +161,7 @@ top_timing_session = $(top_orfs) RUN_SCRIPT=$(CURDIR)/flow/tlbi_top/views_timing
   VIEW_ODB=$(top_results)/6_final.odb VIEW_DIR=$(TOP_VIEW_BUILD) VIEW_CORNER=$(1) run
 
 .PHONY: top-views top-timing-views
-top-views: top-eco
+top-views: top-$(FINAL_VARIANT_top)
 	$(call top_view_session,views,)
 	$(call top_view_session,views_sdc,func)
 	$(call top_view_session,views_sdc,shift)

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/flow/top/results/asap7/tlbi_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/tlbi_top/eco/6_final.odb"
-gds = "build/flow/top/results/asap7/tlbi_top/eco/6_final.gds"
+odb = "build/flow/top/results/asap7/tlbi_top/eco2/6_final.odb"
+gds = "build/flow/top/results/asap7/tlbi_top/eco2/6_final.gds"
 
 [[mode]]
 name = "func"
