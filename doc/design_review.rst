@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan later added the cases S1 to S5, and a reading of the plan for release 1.1, the smaller outline, added A1 to A5. Every fix below is in the specification (doc/spec.rst) and the interface (doc/interface.rst).
+The plan was reviewed before any design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan later added the cases S1 to S5, a reading of the plan for release 1.1, the smaller outline, added A1 to A5, and a reading of the plan for release 1.2, the spare cells, added B1 to B5. Every fix below is in the specification (doc/spec.rst) and the interface (doc/interface.rst).
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ The plan was reviewed before any design work by readers who had no part in it an
      - minor
      - The root's core is 192.02 x 36.45 um, and the top's sign-off carries the goal of at most 110,500 um2 beside the locked outline goals.
      - ``signoff`` goals at the top (7 of 7 in release run 038), derivation of the outline in the specification under "Floorplan"
+   * - B1
+     - Spare scan flops off the chains make the floorplan check and the scan shift simulation fail with "scan flops are on no chain", and the spares change the slice's GDS, LEF, Liberty and netlist, which the hand-off compares with release 1.0.
+     - serious
+     - Spare registers stay off the chains, and both chain checks count every register named ``spare_*`` apart. The hand-off compares every pin and the outline of each level with release 1.1's tables and writes release 1.2's view digests.
+     - ``make slice-check-floorplan`` and its cases in CI, ``make scan-shift-slice`` and ``-root`` (run 039), ``make handoff`` and its cases
+   * - B2
+     - The top's lookup port buffers stand in the south band, 85 um or more from the spine, and clusters only in the north strip, the corridors, the gap and the spine leave them without a spare within 25 um.
+     - serious
+     - Clusters are seeded on a grid over the whole core at each level and then wherever a register or logic gate is still out of reach, so the south band under each slice's lookup pins gets its own.
+     - ``make check-targets-top``, ``-slice`` and ``-root`` (``spare_reach``, run 039)
+   * - B3
+     - A metal-only fix can add, resize or swap no cell, a new path into a memory needs hold delay, and a spare clock gate put in front of a register later delays its clock by an amount the tree never balanced.
+     - serious
+     - Clusters beside the memories' and partitions' pin edges carry two hold buffers, and in the partitions every fourth cluster has a clock gate clocking a spare register of its own. The specification gives each level's endpoints with 50 ps of setup slack at SS and 20 ps of hold slack at FF. No setup margin is reserved for fixes.
+     - flat timing's endpoint counts (``room.rpt``), the drill's timing
+   * - B4
+     - A fix in the slice rewrites its Liberty, so ``make`` rebuilds the top from synthesis and its base layers change, or the top keeps the old slice GDS and its ``levels`` check fails.
+     - serious
+     - The slice's drill is carried through a top variant that starts from the top's final database, reads the drilled slice's views without synthesis and merges its GDS, and must pass ``frozen``, ``levels`` and flat timing.
+     - ``make top-drill-slice`` and its sign-off
+   * - B5
+     - Rebuilt trees with spare sinks move the clock insertion and the model's optimism, so the model compare fails or the chip's balance changes without notice.
+     - serious
+     - The release lists the insertion delays, the model's arcs and the guard bands as changed from release 1.1, fits the bands again on its build and keeps the ``clk`` mean insertion near 472.6 ps where the tree allows.
+     - ``make top-model-compare`` on the release build, the integration notes' section on changes from release 1.1

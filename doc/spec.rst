@@ -466,7 +466,7 @@ The following rules hold at every level, and the target check (``make check-targ
 Count and cost
 ~~~~~~~~~~~~~~
 
-The counts were taken on the placed databases (``3_place.odb``) of the slice and the root in the first build with spare cells (commit 1556bce). The top has not been built with spare cells yet, so it has no row.
+The counts come from ``make check-targets-slice``, ``-root`` and ``-top`` on the final databases of run 039, the top's after its first ECO round. The top has more clusters than the plan's 29, because its logic lies in narrow bands and the reach of 25 um sets the count there.
 
 .. list-table::
    :header-rows: 1
@@ -485,18 +485,26 @@ The counts were taken on the placed databases (``3_place.odb``) of the slice and
      - 19
      - 9
      - 611
-     - 2.5% of 24,242
-     - 21.8 um
+     - 2.3% of 26,470
+     - 21.7 um
    * - ``tlbi_root``
      - 17 um
      - 23 (22)
      - 4
      - 5
      - 345
-     - 2.5% of 14,019
-     - 21.1 um
+     - 2.0% of 17,210
+     - 21.4 um
+   * - ``tlbi_top``
+     - 26 um
+     - 46 (40)
+     - 30
+     - 0
+     - 704
+     - 4.4% of 16,007
+     - 23.3 um
 
-The clock load is the spare registers' and gates' clock pins. In the slice these are 48 sinks on the ``clk`` tree (39 registers and 9 gates) and 9 registers behind the spare gates, beside the slice's own 3,954 registers and 11 clock gates. In the root they are 28 sinks (23 registers and 5 gates) and 5 registers, beside 6,354 registers and 64 clock gates.
+The clock load is the spare registers' and gates' clock pins. In the slice these are 48 sinks on the ``clk`` tree (39 registers and 9 gates) and 9 registers behind the spare gates, beside the slice's own 3,954 registers and 11 clock gates. In the root they are 28 sinks (23 registers and 5 gates) and 5 registers, beside 6,354 registers and 64 clock gates. In the top they are 46 registers, 40 on ``clk``, 3 on ``hclk`` and 3 on ``ref_clk``, beside the top's own 2,688 registers (2,303 on ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +527,12 @@ The clock load is the spare registers' and gates' clock pins. In the slice these
      - 0.42 uW
      - 4.03 uW
      - 33
+   * - ``tlbi_top``
+     - 75.9
+     - 0.07% of 108,677.7 um2
+     - 0.82 uW
+     - 7.94 uW
+     - 46
 
 Power
 -----
