@@ -14,6 +14,7 @@
 #   SPARE_GATED    every how many clusters one carries a clock gate with a spare register of its own, or 0
 #   SPARE_HOLD     Manhattan distance in um from a memory's or partition's pin edge within which a cluster
 #                  carries hold buffers
+#   SPARE_PORT_GROUPS  optional port name patterns, one cluster at each group
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -198,6 +199,33 @@ while {[llength $uncovered] > 0} {
   set centers [lsort -unique $centers]
 }
 
+# A cluster at each group of ports that the level names, at the nearest legal point to the middle of their
+# pins. The top's lookup ports reach only buffers in the south band, which the reach leaves out, so a fix on a
+# lookup port would find no spare there otherwise.
+set port_seeds 0
+if {[info exists ::env(SPARE_PORT_GROUPS)]} {
+  foreach pattern $::env(SPARE_PORT_GROUPS) {
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} {
+      utl::error FLW 9909 "No port matches $pattern"
+    }
+    set center [nearest_legal [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$center eq {}} {
+      utl::error FLW 9910 "No legal place for a cluster at the ports $pattern"
+    }
+    lappend centers $center
+    incr port_seeds
+  }
+}
+
 # Pin edges of the memories and partitions: the side of each macro on which its signal pins lie
 set pin_edges {}
 foreach inst [$block getInsts] {
@@ -359,7 +387,7 @@ foreach center [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
   dict incr counts [$clock getName]
   incr index
 }
-utl::info FLW 9906 "Spare clusters: [dict get $counts clusters] ($grid_count on the grid, $off_row beside cells off the rows), [dict get $counts cells] cells,\
+utl::info FLW 9906 "Spare clusters: [dict get $counts clusters] ($grid_count on the grid, $off_row beside cells off the rows, $port_seeds at ports), [dict get $counts cells] cells,\
  [dict get $counts hold] with hold buffers, [dict get $counts gated] with a clock gate; clocks [dict remove $counts clusters cells hold gated]"
 
 # Join the supplies, then keep repair off the gates, ties and tie nets. Global connection skips a dont_touch

@@ -79,6 +79,8 @@ export SPARE_RADIUS ?= 20
 # own, whose root in the strip the register delay chain fed across the root partition (68 M5 overflows).
 export SPARE_GATED ?= 0
 export SPARE_HOLD ?= 10
+# One cluster in the south band under each slice's lookup pins, where the lookup ports' buffers stand
+export SPARE_PORT_GROUPS ?= lookup0* lookup1* lookup2* lookup3*
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree. The tree builder builds the register trees alone, and the tree's finish clocks the partitions
