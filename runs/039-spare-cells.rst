@@ -1,7 +1,7 @@
 Spare cells at every level
 ==========================
 
-The first builds of release 1.2, with spare clusters at every level, on a new machine from an empty build folder (commits 1556bce to the root's final marker repair), the partitions on 4 threads and their detailed routes and ECO rounds on 8 and 6 as ``flow/flow.mk`` sets them. The top was built once on abstracts of the partitions' clock-tree databases, in a folder of its own (``build/flow/top_early``), to try the spares and the clock balance before the partitions were routed. That early top is not a result.
+The first builds of release 1.2, with spare clusters at every level, on a new machine from an empty build folder (commits 1556bce to d7b44c2), the partitions on 4 threads and their detailed routes and ECO rounds on 8 and 6 as ``flow/flow.mk`` sets them. The top was built once on abstracts of the partitions' clock-tree databases, in a folder of its own (``build/flow/top_early``), to try the spares and the clock balance before the partitions were routed. That early top is not a result.
 
 Spares after global placement
 -----------------------------
@@ -76,6 +76,43 @@ In release 1.1 the top's port registers stood 48.7 ps from their mean at SS at s
 The cause is the estimate that the tree balances on. The leaves of the command station in the north strip came out from -18.7 to +35.0 ps of the registers' mean once routed, each behind a delay cell that the tree's balance had chosen on placement estimates. The top's ECO round now runs ``flow/tlbi_top/clock_ports_eco.tcl`` on the routed extraction before its repair: each leaf of a ``clk`` port register beyond 8 ps takes one step a round along the tree's own delay ladder (``BUFx4``, ``BUFx2``, ``HB1xp67``), faster or dropped when late, slower or added when early. On the early top's SPEF it brought the port registers from 36.2 to 7.7 ps at SS and from 30.4 to 19.9 ps at FF, and the early top's ECO round ended at 13.6 ps at SS after routing. The same edits on ``hclk`` put delay cells on its long branches, and the rerouted branch gave one of them 370 ps (a spread of 366 ps), so only ``clk`` is balanced. ``hclk`` and ``ref_clk`` stood within 17.8 ps at SS there.
 
 The sensor's configuration hold needed an eleventh round of delay cells on the early top (``cfg[6]`` at +19.1 ps after ten), and ``flow/tlbi_top/sensor_hold.tcl`` allows 20.
+
+Top
+---
+
+The top was built from synthesis on the signed-off partitions' views, 8 threads. Its first global route overflowed on one net::
+
+    M4 ... 1 /  0 / 15
+    M5 ... 0 /  1 / 68
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 83 overflows lay on ``register_clock_delay_0_out`` at x = 190.4 um, crossing the root partition from y = 274 to 305 um. The net fed the register tree's root in the gap and also a second tree root in the north strip, which the tree builder had made for the eleven spare clock gates. The top has no clock gate of its own, so its clusters now carry none (``SPARE_GATED = 0``), and global routing then ended without overflow. The top has 46 clusters, 704 cells (75.9 um2), every register and logic gate within 23.3 um of a whole cluster, and ``make check-targets-top`` passed on its first ECO round's database, as did ``make scan-shift-top`` and ``make pin-order``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, flow's own extraction
+     - setup at SS
+     - hold at FF
+     - ``clk`` port registers from their mean, SS and FF
+   * - routed, before the ECO round
+     - -21.3 ps
+     - -8.0 ps
+     - 39.4 ps, 24.7 ps
+   * - first ECO round, port register leaves balanced
+     - -475.1 ps
+     - -2.4 ps
+     - 19.0 ps, 22.6 ps
+   * - second ECO round on the first one's extraction
+     - -258.8 ps
+     - +6.3 ps
+     - 29.9 ps, 32.0 ps
+
+The port register balance held through the first round's route (14 delay cells made faster, 5 dropped, 6 slower, 3 added). Setup did not. The first round rerouted 948 nets, and a net of a fill station in the gap came back 70 fF long behind a BUFx2, from its driver in the spine at x = 162.5 um to its loads at x = 81 to 84 um, 542 ps of slew at SS. In the second round the worst path was a 9.3 fF net of the fill station with 709.5 ps of wire delay. Legalizing in the ECO round moves the neighbours of every new cell, and their nets are rerouted too. ``flow/common/eco.tcl`` now holds every cell that the repair left alone while it legalizes, when the level sets ``ECO_LOCK_PLACED`` (the top does), as the sign-off command's closing notes advise. That build was started at the end of the session and is not recorded here.
+
+The top was not signed off, so no flat timing, model compare, IR split or hand-off ran on this build. The fill stations of slices 1 and 2, which the plan puts in the spine and the placer spreads between the spine and the west corridor, are where every long net of this run lay.
+
+After this build the top also gets one cluster in the south band under each slice's lookup pins (``SPARE_PORT_GROUPS``). The lookup ports reach only buffers there, which the reach rule does not count, so run 039's top had no cluster in the south band. On its global placement the script now seeds 50 clusters, four of them at x = 35, 111, 235 and 311 um in the south band.
 
 Unchecked here
 --------------
