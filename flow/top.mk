@@ -109,7 +109,7 @@ top_eco_round = rm -rf $(TOP_BUILD)/results/asap7/tlbi_top/$(2) && mkdir -p $(TO
   cp $(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_1_fill.sdc $(TOP_BUILD)/results/asap7/tlbi_top/$(2)/5_route.sdc && \
   $(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
     ECO_SPEF=$(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 \
-    ECO_CLOCK_TCL=$(3) ECO_LOCK_PLACED=1 run && \
+    ECO_CLOCK_TCL=$(3) run && \
   $(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2),$(TOP_BUILD)/results/asap7/tlbi_top/$(2)) && \
   $(top_orfs) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 

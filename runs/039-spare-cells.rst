@@ -108,11 +108,19 @@ All 83 overflows lay on ``register_clock_delay_0_out`` at x = 190.4 um, crossing
      - +6.3 ps
      - 29.9 ps, 32.0 ps
 
-The port register balance held through the first round's route (14 delay cells made faster, 5 dropped, 6 slower, 3 added). Setup did not. The first round rerouted 948 nets, and a net of a fill station in the gap came back 70 fF long behind a BUFx2, from its driver in the spine at x = 162.5 um to its loads at x = 81 to 84 um, 542 ps of slew at SS. In the second round the worst path was a 9.3 fF net of the fill station with 709.5 ps of wire delay. Legalizing in the ECO round moves the neighbours of every new cell, and their nets are rerouted too. ``flow/common/eco.tcl`` now holds every cell that the repair left alone while it legalizes, when the level sets ``ECO_LOCK_PLACED`` (the top does), as the sign-off command's closing notes advise. That build was started at the end of the session and is not recorded here.
+The port register balance held through the first round's route (14 delay cells made faster, 5 dropped, 6 slower, 3 added). Setup did not. The first round rerouted 948 nets, and a net of a fill station in the gap came back 70 fF long behind a BUFx2, from its driver in the spine at x = 162.5 um to its loads at x = 81 to 84 um, 542 ps of slew at SS. In the second round the worst path was a 9.3 fF net of the fill station with 709.5 ps of wire delay. Legalizing in the ECO round moves the neighbours of every new cell, and their nets are rerouted too. A first round that held every cell the repair had left alone while legalizing, as the sign-off command's closing notes advise for an ECO, stopped in legalizing::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The new delay and repair cells found no free site near their places among the held cells, so that change was taken out again.
 
 The top was not signed off, so no flat timing, model compare, IR split or hand-off ran on this build. The fill stations of slices 1 and 2, which the plan puts in the spine and the placer spreads between the spine and the west corridor, are where every long net of this run lay.
 
-After this build the top also gets one cluster in the south band under each slice's lookup pins (``SPARE_PORT_GROUPS``). The lookup ports reach only buffers there, which the reach rule does not count, so run 039's top had no cluster in the south band. On its global placement the script now seeds 50 clusters, four of them at x = 35, 111, 235 and 311 um in the south band.
+After this build the top also gets one cluster in the south band under each slice's lookup pins (``SPARE_PORT_GROUPS``). The lookup ports reach only buffers there, which the reach rule does not count, so run 039's top had no cluster in the south band. On its global placement the script now seeds 50 clusters, four of them at x = 35, 111, 235 and 311 um in the south band. A build with them to global routing, in a folder of its own on 4 threads, stopped there::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion lay in the gap above the slices, among the fill and tree stations' nets and a spare cluster's tie net (``spare_x092y261_low``). The gap holds 20 of the top's clusters. The 46-cluster build had routed the same gap with no overflow, so the top's routing margin there is thin, and a cluster in the gap is the likely cost.
 
 Unchecked here
 --------------

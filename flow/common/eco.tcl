@@ -74,25 +74,7 @@ if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) 
   set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
 }
 log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_buffer_removal -verbose
-
-# Where the level asks for it, hold every cell that the repair left alone while legalizing, so that only new and
-# resized cells move. On the top with spare cells, legalizing moved their neighbours as well, and the rerouted
-# nets of the fill stations then read up to 709 ps of wire at SS.
-set locked {}
-if {[info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED) eq "1"} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name] &&
-        [dict get $instances_before $name] eq [instance_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or whose cells moved or changed size
