@@ -72,6 +72,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/change.mk
 
 # Continuous integration: each level's function checks, the slice through global placement with
 # its flow checks, early sign-off of every level, the floorplan check on the legalized slice, the four-state

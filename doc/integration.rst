@@ -41,6 +41,31 @@ Release 1.1 keeps the RTL, the slice's views, the die's width and every pin's ed
 
 Both analog bumps take sites that carried VDD and VSS in release 1.0, and the release 1.0 analog sites carry VDD and VSS again, so the bump map changes at these four sites. The timing models are written again from the new build, so their arcs change with the clock insertion above, and the guard bands under "Timing model against flat timing" are fitted to it. The models' ports, clocks and functional constraints are unchanged.
 
+Spare cells
+-----------
+
+From release 1.2 every level carries clusters of spare cells for a fix in metal only. A cluster stands in the level's rows, and every register and logic gate of the level lies within 25 um of all its cells. The specification's section "Spare cells" gives the cells of a cluster, their connections and their cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - where they stand
+   * - ``tlbi_slice``, each instance
+     - 39
+     - over the whole core on a 20 um grid, 19 of them with hold buffers beside the memories' pin edges
+   * - ``tlbi_root``
+     - 23
+     - over the whole core on a 17 um grid, 4 with hold buffers
+   * - ``tlbi_top``
+     - 46 in run 039
+     - 20 in the gap above the slices, 11 in the north strip, 9 in the corridors beside the root and 6 in the spine, 30 of them with hold buffers beside the partitions' pin edges
+
+Every instance is named ``spare_x<X>y<Y>_<cell>``, where X and Y give the cluster's seed in whole um from the level's own origin. The cells of a cluster are ``inv_x1``, ``inv_x3``, ``buf_x2``, ``buf_x4``, ``nand2_a``, ``nand2_b``, ``nor2_a``, ``nor2_b``, ``aoi22``, ``oai22``, ``xor2`` and ``reg`` (a scan flop on the nearest register's clock), with ``hold_a`` and ``hold_b`` beside pin edges and, in every fourth cluster of the partitions, ``cg`` (a clock gate with its enable tied high) and its own register ``reg_cg``. The gates' inputs are tied low by the cluster's ``tie_lo``, and their outputs are open.
+
+A fix made in the chip's metal uses them as follows. You disconnect the inputs of the spares you need from the cluster's ``low`` net, connect them and the open outputs to the functional nets, and route only the touched nets. No cell may be added, moved, resized or given another threshold voltage, so the fix must fit in the slack that the base leaves. A new register takes ``reg`` as it is clocked. A gated register takes ``reg_cg`` and moves ``cg``'s enable from ``high`` to the new enable, which keeps the clock that the tree balanced. A new path into a memory can take the hold buffers of the cluster beside the memory. The spare registers are on no scan chain, and a fix can add one to a chain through its SI and SE pins. ``eco/README.rst`` describes the change flow that makes and checks such a fix on a level.
+
 Hand-off views
 --------------
 

@@ -38,6 +38,19 @@ Every figure is from the release run of release 1.1, run 038 (commit aac39f0), u
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
 
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells to every level, so that a later functional fix can be made in metal only, and keeps the RTL, the synthesized netlists, the pins and the outline of release 1.1. It is not released yet: no release run has been made. The specification's section "Spare cells" gives the clusters, their names, counts and cost, and run 039 (`runs/039-spare-cells.rst`) records the first builds.
+
+| level | state on the working build (run 039) | verdict |
+|---|---|---|
+| `tlbi_slice` | 39 clusters, three ECO rounds routed in sessions of their own | SIGNOFF PASS, recorded: setup +15.4 ps, hold +10.0 ps |
+| `tlbi_root` | 23 clusters, leaf buffers moved to their registers, router-marker repair stage | SIGNOFF PASS, recorded: setup +189.9 ps, hold +1.1 ps |
+| `tlbi_top` | 46 clusters without clock gates, routed, two ECO rounds; port registers 29.9 ps from their mean at SS on the flow's extraction | not signed off: setup -258.8 ps at SS after the second ECO round, on fill station nets that the rounds' reroutes drew long |
+
+The top of the working build does not close. Its base route had -21.3 ps of setup at SS, and each ECO round's reroute left nets of the fill stations of slices 1 and 2 far longer (up to 709.5 ps of wire delay). Holding the unchanged cells while the round legalizes stopped in placement (DPL-0036). The top also gets one cluster under each slice's lookup pins now, and a build with them stopped at global routing on congestion in the gap above the slices, which holds 20 of the top's clusters. Every chain check, target check and scan shift passed on the partitions, and the top's target check, scan shift and pin order passed on its first ECO round. The change flow for a metal-only fix and its drill are described in `eco/README.rst`. Until release 1.2 is signed off, release 1.1 below is the release.
+
+
 ## Release 1.1
 
 | level | state | verdict |
@@ -93,7 +106,9 @@ make handoff
 - The partitions' `_model.sdc` files take the mean clock arrival from a helper of the sign-off command, so they can be read only where that command is installed.
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 - The plan puts the stations of slices 1 and 2 in the spine above the sensor. Placement regions could not hold them there in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine.
-- The top's ECO route starts a new session when the router stops on a pin with no access point (DRT-1231), up to four sessions, and fails if the same instance stops it twice. Only one such stop has been seen (runs 037 and 038).
+- Every ECO round, and the root's router-marker repair, starts a new route session when the router stops on a pin with no access point (DRT-1231), up to four sessions, and fails if the same instance stops it twice. In run 039 the slice's first round stopped once and the root's repair twice, each on a register that the round had not touched, and the next session routed clean.
+- In the working build of release 1.2 (run 039) the root's hold slack at FF is +1.1 ps (release 1.1: +7.1 ps), with no ECO round to repair it, and flat timing has not been run on it, because the top does not close yet.
+- The top's spare clusters number 46, and 50 with the south band's, against the plan's 29, because the top's logic lies in narrow bands and the 25 um reach sets the count.
 - The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
 
 ## Tools
