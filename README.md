@@ -125,7 +125,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make root-place`, `make top-place` | the flow of one level through placement |
 | `make slice-route`, `make root-route`, `make top-route` | the flow of one level through detailed routing |
-| `make slice-eco3`, `make root-base`, `make top-eco` | a level's final database and GDS (the slice after its three ECO rounds, the top after its one, whose detailed route runs in sessions of its own); each ECO round fails unless its route ends with no violation |
+| `make slice-eco3`, `make root-drc`, `make top-eco2` | a level's final database and GDS (the slice after its three ECO rounds, the root after its router-marker repair, the top after its two ECO rounds); every round routes in sessions of its own and fails unless its route ends with no violation |
 | `make slice-views`, `make root-views`, `make top-views` | the hand-off views of a level in `build/views/NAME`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
 | `make slice-check-floorplan`, `make root-check-floorplan` | the floorplan and scan check of a placed partition |
 | `make check-targets-slice`, `-root`, `-top` | the targets that `signoff` does not measure, on a level's final database |
@@ -144,11 +144,12 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make signoff` | every level to GDS and views, `signoff run` at every level, then every check above but `make proof-slice-sync-ack` and `make proof-root-credit`, and the hand-off folder, with steps that do not wait for each other side by side (about 15 threads); each step's log in `build/signoff_steps` |
 | `make pin-order` | the pin table of every level's final database, in `build/views/NAME/NAME_pins.txt` |
 | `make top-area` | the table of the top's area by floorplan region, measured on its final database |
-| `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest of sizes and digests; it fails on a missing or empty view and when the slice's views or the top's pin table differ from release 1.0, and `make handoff-cases` gives it bad inputs |
-| `make release-reference` | the release 1.0 slice digests and top pin table in `views/release_1.0`, written from run 032's build folder (`RELEASE_BUILD=FOLDER`) |
+| `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest of sizes and digests and the views' digests; it fails on a missing or empty view and when any level's pins or outline differ from release 1.1's tables in `views/release_1.1`, and `make handoff-cases` gives it bad inputs |
+| `make release-reference` | a release's pin tables and view digests in `views/release_N`, written from its build folder (`RELEASE_BUILD=FOLDER`) |
+| `make slice-drill`, `make top-drill`, `make top-drill-slice` and their `-signoff` targets | the metal-only change flow's drill on a level's final database, in `build/drill`, and its sign-off with `signoff/drill` (`eco/README.rst`) |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0 and b897f7d, the last four in 11, 15, 17 and 14 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0, b897f7d and c70db9d, the last five in 11, 15, 17, 14 and 14 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it.
 
 ## Documents
 
