@@ -75,3 +75,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 039,root,2ec465d+,signoff,189.9,0.0,1.1,0,0,3654.2,17210,spares (23 clusters) with leaf buffers moved to their registers and the router-marker repair stage; SIGNOFF PASS with --record; power 18.646 mW against 18.227
 039,slice,2ec465d+,signoff,15.4,0.0,10.0,0,0,3700.4,26470,spares (39 clusters); three ECO rounds routed in sessions of their own; SIGNOFF PASS with --record; power 63.241 mW against 62.452
 039,top,d7b44c2,eco,-258.8,-29341.9,6.3,0,0,,,spares (46 clusters, none with a clock gate); port register leaves balanced (29.9 ps at SS); two ECO rounds; reroutes drew fill station nets long (709.5 ps of wire); not signed off
+040,slice,4521d9e,signoff,15.4,0.0,10.0,0,0,3700.4,,metal-only drill: inverter pair of spare_x031y211 on u_arbiter/_11_; frozen 0 changes; equiv proved; SIGNOFF PASS with --record; not released

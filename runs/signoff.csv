@@ -39,6 +39,26 @@ tlbi_slice,setup_slack_ns,0.015449
 tlbi_slice,synth_cells,24084
 tlbi_slice,timed_endpoints,17054
 tlbi_slice,wire_length_um,201632
+tlbi_slice-drill,bench_discarded_fill_pct,19.5
+tlbi_slice-drill,bench_fill_rate_pct,50
+tlbi_slice-drill,bench_full_scan_cycles,511
+tlbi_slice-drill,bench_hit_latency_cycles,7
+tlbi_slice-drill,bench_lookup_fill_rate_pct,100
+tlbi_slice-drill,bench_lookup_rate_pct,100
+tlbi_slice-drill,bench_walk_lookup_rate_pct,50
+tlbi_slice-drill,bench_warm_lookup_fill_rate_pct,99.7
+tlbi_slice-drill,cell_area_um2,3700.37
+tlbi_slice-drill,core_area_um2,16690.9
+tlbi_slice-drill,die_area_um2,17373
+tlbi_slice-drill,excepted_endpoints,0
+tlbi_slice-drill,exceptions,2
+tlbi_slice-drill,hold_slack_ns,0.009988
+tlbi_slice-drill,period_ns,1
+tlbi_slice-drill,power_mw,63.241
+tlbi_slice-drill,setup_slack_ns,0.015442
+tlbi_slice-drill,synth_cells,24084
+tlbi_slice-drill,timed_endpoints,17054
+tlbi_slice-drill,wire_length_um,201638
 tlbi_top,bench_discarded_fill_pct,19.5
 tlbi_top,bench_fill_rate_pct,50
 tlbi_top,bench_full_scan_cycles,511
