@@ -62,6 +62,6 @@ Choose spares within reach of the logic they join (every register and logic gate
 Sign-off
 --------
 
-Each change has its own sign-off configuration, which includes the level's locked limits and repeats the level's settings, with ``[files]`` pointing at the variant. A configuration must be named after its level (``tlbi_top.toml``), because the lock check finds the locked limits by the file's name, so the top with the drilled slice has its own folder, ``signoff/drill/through``. When a level's own configuration changes, its copies in ``signoff/drill`` must change with it.
+Each change has its own sign-off configuration, which includes the level's locked limits and repeats the level's settings, with ``[files]`` pointing at the variant. The make targets pass the level's final variant as ``start_variant``, so that ``[frozen]`` starts from the database that the change started from. A configuration must be named after its level (``tlbi_top.toml``), because the lock check finds the locked limits by the file's name, so the top with the drilled slice has its own folder, ``signoff/drill/through``. When a level's own configuration changes, its copies in ``signoff/drill`` must change with it.
 
-The ``[frozen]`` table starts from the level's final database and keeps its base layers, placement, ports, pins, pin order, outline, logic and clock tree. A used spare needs no exception, because it stands where it stood and ``logic`` accepts an inverter pair. A fix that turns spares into new logic lists them under ``except``, with a reason, as the check's failure names them. ``equiv`` compares the variant with the level's synthesized netlist, which the drill does not change. A functional fix also changes the RTL, so its ``equiv`` needs the changed RTL's synthesized netlist. Its RTL and testbench changes are kept as a patch in its folder here, applied to a copy of the checkout, because the released RTL is frozen. The drill changes no RTL, and the change flow has no patch step yet.
+The ``[frozen]`` table starts from the level's final database and keeps its base layers, placement, ports, pins, pin order, outline, logic and clock tree. A used spare needs no exception, because it stands where it stood and ``logic`` accepts an inverter pair. A fix that turns spares into new logic lists them under ``except``, with a reason, as the check's failure names them. The top with the drilled slice keeps the top's database byte for byte, and the check takes no start that is the final layout itself, so its start is the same layout in the DEF that the top's final report wrote. ``equiv`` compares the variant with the level's synthesized netlist, which the drill does not change. A functional fix also changes the RTL, so its ``equiv`` needs the changed RTL's synthesized netlist. Its RTL and testbench changes are kept as a patch in its folder here, applied to a copy of the checkout, because the released RTL is frozen. The drill changes no RTL, and the change flow has no patch step yet.

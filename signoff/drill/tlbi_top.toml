@@ -35,7 +35,7 @@ max = 110500
 # Partitions, placed as hardened blocks, with the final views that each partition's flow writes from its
 # routed database. An earlier view of a partition can stand in: -D slice_views=build/abstracts -D root_views=build/abstracts
 [vars]
-start_variant = "eco"
+start_variant = "eco2"
 slice_views = "build/views/tlbi_slice"
 root_views = "build/views/tlbi_root"
 
