@@ -45,7 +45,13 @@ Sign-off
 
 The first sign-off run failed only its ``record`` check, because the drill's configuration had no row in ``runs/signoff.csv``. A second run with ``--record`` gave SIGNOFF PASS (28 checks passed) and wrote the row.
 
-Not run
--------
+The top's drills
+----------------
 
-The top's drill and the drill carried through the top (``make top-drill``, ``make top-drill-slice``) need a top that closes, and the top of run 039 does not. Flat timing with the drilled slice was therefore not run either.
+The same stage ran on the top of run 039 after its second ECO round, which does not close (setup -258.8 ps at SS), so neither top variant is signed off and neither is a result.
+
+* ``make top-drill`` inserted the pair of one cluster on ``u_done_station/_069_`` (setup 724.8 to 679.6 ps at SS and hold 34.7 to 50.7 ps at FF through the net, 2 spares, 4 nets rerouted, 489 s to the GDS). Its sign-off passed ``frozen`` (8 of 8), ``equiv``, ``levels``, DRC and LVS, and failed setup, slew and ``record`` as the top itself does.
+* ``make top-drill-slice`` took the top's database unchanged with the drilled slice's views and GDS. The drilled slice's LEF equals the base slice's byte for byte. Its sign-off passed ``frozen`` (9 of 9, started from the final report's DEF, because the check takes no start that is the final layout itself), ``levels`` (2 of 2, reading the drilled slice's verdict), ``equiv``, DRC and LVS, and failed setup, slew and ``record`` as above.
+* ``make top-drill-slice-flat``: shift at SS passes. The func run at SS fails on setup (-258.8 ps). Func and shift at FF fail on hold by -11.9 ps, from ``u_slice1/u_walker/tree_credit`` to ``g_tree[1].u_station/root_credit``. Flat timing with the base slice in its place gives the same figures, so the drill adds nothing to either miss.
+
+The root's drill ran on the root before its leaf move and passed ``frozen``, ``equiv``, DRC and LVS there. It was not run on the root's final database.
