@@ -22,7 +22,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. Every output holds its value 30 ps past that
+# arrival, because a station of the top may be clocked up to 30 ps after the partition's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -32,7 +33,7 @@ set command_outputs [get_ports {cmd_ready cmd_done_valid cmd_done_id[*]}]
 set_input_delay {*}$outside -max 350 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
 set_output_delay {*}$outside -max 350 $command_outputs
-set_output_delay {*}$outside -min 0 $command_outputs
+set_output_delay {*}$outside -min -30 $command_outputs
 
 # Tree port
 set tree_inputs [get_ports {tree_credit[*] tree_sync_ack[*]}]
@@ -40,7 +41,7 @@ set tree_outputs [get_ports {tree_valid tree_slice[*] tree_data[*]}]
 set_input_delay {*}$outside -max 350 $tree_inputs
 set_input_delay {*}$outside -min 0 $tree_inputs
 set_output_delay {*}$outside -max 350 $tree_outputs
-set_output_delay {*}$outside -min 0 $tree_outputs
+set_output_delay {*}$outside -min -30 $tree_outputs
 
 # Registers and reset
 set register_inputs [get_ports rst_n]
@@ -48,7 +49,7 @@ set register_outputs [get_ports {status_cmd_count[*] status_sync_count[*] status
 set_input_delay {*}$outside -max 350 $register_inputs
 set_input_delay {*}$outside -min 0 $register_inputs
 set_output_delay {*}$outside -max 350 $register_outputs
-set_output_delay {*}$outside -min 0 $register_outputs
+set_output_delay {*}$outside -min -30 $register_outputs
 
 # Scan
 set scan_inputs [get_ports {scan_en scan_in[*]}]
@@ -56,4 +57,4 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 350 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 350 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min -30 $scan_outputs

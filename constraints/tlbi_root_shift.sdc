@@ -22,7 +22,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. Every output holds its value 30 ps past that
+# arrival, because a station of the top may be clocked up to 30 ps after the partition's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -31,4 +32,4 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -30 [all_outputs]

@@ -53,7 +53,9 @@ module tlbi_slice
   logic                  result_valid;
   logic [RESP_ID_LSB+REQ_ID_W-1:0] result;
   logic                  response_taken;
+  logic                  response_leaving;
   logic [2:0]            outstanding_next;
+  logic [2:0]            held_next;
 
   logic [SET_W-1:0]      walk_set;
   logic [WAYS-1:0]       clear_way;
@@ -114,8 +116,9 @@ module tlbi_slice
     .hit_way(hit_way),
     .result_valid(result_valid),
     .result(result),
-    .response_taken(response_taken),
-    .outstanding_next(outstanding_next)
+    .response_leaving(response_leaving),
+    .outstanding_next(outstanding_next),
+    .held_next(held_next)
   );
 
   tlbi_slice_response u_response (
@@ -126,7 +129,8 @@ module tlbi_slice
     .lookup_resp_valid(lookup_resp_valid),
     .lookup_resp_ready(lookup_resp_ready),
     .lookup_resp_data(lookup_resp_data),
-    .response_taken(response_taken)
+    .response_taken(response_taken),
+    .response_leaving(response_leaving)
   );
 
   tlbi_slice_walker u_walker (
@@ -147,7 +151,7 @@ module tlbi_slice
     .clear_all(clear_all),
     .generation(generation),
     .take_invalidate(take_invalidate),
-    .outstanding_next(outstanding_next),
+    .outstanding_next(held_next),
     .response_taken(response_taken),
     .busy(status_busy)
   );

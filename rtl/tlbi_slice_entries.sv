@@ -53,8 +53,10 @@ module tlbi_slice_entries
     assign fill_select = fill_set == SET_W'(index);
     assign clear_select = clear_set == SET_W'(index);
     assign hit_select = hit_set == SET_W'(index);
+    // A walk clears only a way that is valid in its data cycle, so a fill into
+    // an invalid way that still holds a matching tag is kept.
     assign valid_next[index] = (valid[index] | (fill_write_way & {WAYS{fill_select}}))
-                             & ~(clear_way & {WAYS{clear_select}})
+                             & ~(clear_way & valid[index] & {WAYS{clear_select}})
                              & ~{WAYS{clear_all}};
 
     // Let a fill win over a hit on the same set
@@ -83,7 +85,8 @@ module tlbi_slice_entries
 
   // Read the next fill's set a cycle ahead, with this cycle's updates applied
   assign read_set_ways = fill_write_way & {WAYS{fill_set == fill_read_set}};
-  assign read_clear_ways = (clear_way & {WAYS{clear_set == fill_read_set}}) | {WAYS{clear_all}};
+  assign read_clear_ways = (clear_way & valid[fill_read_set] & {WAYS{clear_set == fill_read_set}})
+                         | {WAYS{clear_all}};
 
   always_comb begin
     read_plru = plru[fill_read_set];

@@ -29,12 +29,13 @@ module tlbi_slice_lookup
 
   output logic                           result_valid,
   output logic [RESP_ID_LSB+REQ_ID_W-1:0] result,
-  input  logic                           response_taken,
-  output logic [2:0]                     outstanding_next
+  input  logic                           response_leaving,
+  output logic [2:0]                     outstanding_next,
+  output logic [2:0]                     held_next
 );
 
   localparam int DATA_USED_W = DATA_PERM_LSB + PERM_W;
-  localparam logic [2:0] RESPONSE_SLOTS = 3'd5;
+  localparam logic [2:0] RESPONSE_SLOTS = 3'd4;
 
   logic                   request_valid;
   logic                   request_waiting;
@@ -166,10 +167,15 @@ module tlbi_slice_lookup
   assign hit_update = select_valid & result_hit;
   assign hit_set = select_set;
 
-  // Count lookups that have read the arrays and are not yet taken. A lookup
-  // issues only while the output register and the four skid entries have room
-  // for it, because nothing after the arrays can stall.
-  assign outstanding_next = occupancy + {2'b00, request_issue} - {2'b00, response_taken};
+  // Count lookups that have read the arrays and are not yet taken, less a
+  // response that the port takes in this cycle. A lookup issues only while
+  // fewer than four are past the arrays, so the output register and the three
+  // skid entries always have room for it, because nothing after the arrays
+  // can stall.
+  assign outstanding_next = occupancy + {2'b00, request_issue} - {2'b00, response_leaving};
+
+  // Count for the SYNC acknowledgement, which subtracts each response a cycle after it leaves
+  assign held_next = occupancy + {2'b00, request_issue};
   assign lookup_credit_next = outstanding_next < RESPONSE_SLOTS;
 
   always_ff @(posedge clk) begin

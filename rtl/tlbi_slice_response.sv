@@ -10,11 +10,13 @@ module tlbi_slice_response
   output logic                            lookup_resp_valid,
   input  logic                            lookup_resp_ready,
   output logic [RESP_W-1:0]               lookup_resp_data,
-  output logic                            response_taken
+  output logic                            response_taken,
+  output logic                            response_leaving
 );
 
   localparam int RESULT_W = RESP_ID_LSB + REQ_ID_W;
-  localparam int SKID_DEPTH = 4;
+  // The output register and three skid entries hold the four responses that the lookup's grant allows
+  localparam int SKID_DEPTH = 3;
 
   logic [SKID_DEPTH-1:0][RESULT_W-1:0] skid;
   logic [1:0]            skid_write;
@@ -46,15 +48,18 @@ module tlbi_slice_response
         lookup_resp_valid <= ~skid_empty | result_valid;
       end
       if (skid_push) begin
-        skid_write <= skid_write + 2'd1;
+        skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
       end
       if (skid_pop) begin
-        skid_read <= skid_read + 2'd1;
+        skid_read <= (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
       end
       skid_count <= skid_count + {2'b00, skid_push} - {2'b00, skid_pop};
-      response_taken <= lookup_resp_valid & lookup_resp_ready;
+      response_taken <= response_leaving;
     end
   end
+
+  // Free a response's place in the lookup count in the cycle the port takes it
+  assign response_leaving = lookup_resp_valid & lookup_resp_ready;
 
   // Write every result into the free tail entry, which only a push keeps
   always_ff @(posedge clk) begin

@@ -1,7 +1,10 @@
 // Skid station
 
 module tlbi_station_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // With SPACED set, the output register is loaded only while it is empty, so words leave at most one every
+  // second cycle, as SYNC completions must at the pins.
+  parameter bit SPACED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +23,7 @@ module tlbi_station_skid #(
   logic             skid_next;
 
   assign in_take = in_valid & in_ready;
-  assign out_free = out_ready | ~out_valid;
+  assign out_free = SPACED ? ~out_valid : (out_ready | ~out_valid);
 
   // Park a word in the skid entry while the output stalls
   assign skid_next = ~out_free & (skid_valid | in_take);
@@ -36,6 +39,8 @@ module tlbi_station_skid #(
       skid_valid <= skid_next;
       if (out_free) begin
         out_valid <= skid_valid | in_take;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
       end
     end
   end

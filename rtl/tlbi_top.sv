@@ -190,9 +190,10 @@ module tlbi_top
     .out_data(root_cmd_data)
   );
 
-  // SYNC completion stage
+  // SYNC completion stage, which keeps the root's spacing of one completion every second cycle
   tlbi_station_skid #(
-    .WIDTH(SYNC_ID_W)
+    .WIDTH(SYNC_ID_W),
+    .SPACED(1'b1)
   ) u_done_station (
     .clk(clk),
     .rst_n(root_reset_n),

@@ -46,7 +46,7 @@ reason = "scan flops replace the functional flops after floorplan, and the chain
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+output_ns = [-0.03, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -54,7 +54,7 @@ load_ff = 10
 name = ["lookup_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+output_ns = [-0.03, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -62,6 +62,6 @@ load_ff = 10
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [-0.03, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

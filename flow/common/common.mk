@@ -39,8 +39,10 @@ export MACRO_PLACE_HALO = 1 1
 export SCAN_STITCH_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_finish.tcl
 
-# Spare clusters (flow/common/spares.tcl): a grid of 20 um, each cluster covering cells within 20 um of its
-# centre, a clock gate in every fourth, hold buffers within 10 um of a memory's pin edge
+# Spare clusters (flow/common/spares.tcl), off in the build of record: SPARE_CELLS=1 places them on a grid of
+# 20 um, each cluster covering cells within 20 um of its centre, a clock gate in every fourth, hold buffers
+# within 10 um of a memory's pin edge
+export SPARE_CELLS ?= 0
 export SPARE_PITCH ?= 20
 export SPARE_RADIUS ?= 20
 export SPARE_GATED ?= 4

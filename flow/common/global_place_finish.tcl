@@ -1,7 +1,11 @@
-# After global placement: the level's scan stitching, then the spare clusters
+# After global placement: the level's scan stitching, then any spare clusters
 
 source $::env(SCAN_STITCH_TCL)
-if {[catch {source $::env(COMMON_DIR)/spares.tcl} message]} {
-  puts $::errorInfo
-  error $message
+if {$::env(SPARE_CELLS)} {
+  if {[catch {source $::env(COMMON_DIR)/spares.tcl} message]} {
+    puts $::errorInfo
+    error $message
+  }
+} else {
+  puts "Spare clusters: none, SPARE_CELLS is 0"
 }
