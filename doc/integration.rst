@@ -44,7 +44,7 @@ Both analog bumps take sites that carried VDD and VSS in release 1.0, and the re
 Spare cells
 -----------
 
-From release 1.2 every level carries clusters of spare cells for a fix in metal only. A cluster stands in the level's rows, and every register and logic gate of the level lies within 25 um of all its cells. The specification's section "Spare cells" gives the cells of a cluster, their connections and their cost.
+The build of record carries no spare cells. The flow places clusters of spare cells for a fix in metal only when ``SPARE_CELLS`` is 1, as in run 039's build of commit 7b99beb. A cluster stands in the level's rows, and every register and logic gate of the level lies within 25 um of all its cells. The specification's section "Spare cells" gives the cells of a cluster, their connections and their cost.
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,7 @@ A range command covers ``count + 1`` granules from the base VA aligned down to t
 
 An entry in the walked sets whose masked tag equals the masked ``s[35:8]`` is removed if its VMID and ASID also match. A range command can therefore remove entries outside its range (over-invalidation). It never leaves an entry inside its range. The testbench's reference model uses this exact conversion.
 
-``cmd_ready`` is registered and falls when the 128-entry command buffer is full. Commands take effect in the order of the link. A command is never lost once transferred, except by ``rst_n``.
+``cmd_ready`` is registered and falls when the 128-entry command buffer and the top's two-entry command stage are full. Commands take effect in the order of the link. A command is never lost once transferred, except by ``rst_n``.
 
 SYNC completion
 ---------------
@@ -177,7 +177,7 @@ Lookups
 
 Each slice is a 4-way cache of 256 sets indexed by VA[19:12], for 4 KB pages. A lookup hits when a valid entry in its set has the VA[47:20] tag, the VMID, and either the global bit or the ASID of the request. If several ways hit, which can happen after two fills of one page, the lowest-numbered way gives the response. Responses leave each port in request order.
 
-A hit takes 4 cycles pin to pin: a request transferred in cycle c has its response valid on the port from cycle c + 4. With walks and fills running it takes at most 7 cycles when the response port has been ready from the request's own cycle on. A lookup taken in the last cycle of a response stall can take 8, because the response buffer is still full. ``lookupN_req_ready`` is registered. A slice serves one lookup per cycle with no walk and no fill waiting, and at least one every second cycle during a walk.
+A hit or a miss takes 4 cycles pin to pin when no walk or fill runs and no earlier response waits at the port: a request transferred in cycle c has its response valid on the port from cycle c + 4. With walks and fills running a lookup takes at most 7 cycles when the response port has been ready from the request's own cycle on. A lookup taken in the last cycle of a response stall can take 8, because the response buffer is still full. ``lookupN_req_ready`` is registered. A slice serves one lookup per cycle with no walk and no fill waiting, and at least one every second cycle during a walk.
 
 Fills
 -----
@@ -204,7 +204,7 @@ Fills
    * - 127:112
      - generation, copied from the miss response that started the walk
 
-``fill_slice`` selects the slice. ``fill_ready`` is registered and is shared by all four slices, so a slice that cannot take its fill stops fills to the others. Every transferred fill is either written or discarded. A written fill takes the first invalid way of its set, or the pseudo-LRU way when all four are valid, and replaces what was there. The testbench sees a written fill only through later lookups.
+``fill_slice`` selects the slice. ``fill_ready`` is registered and is shared by all four slices, so a slice that cannot take its fill stops fills to the others. A fill passes the top's fill stage and the slice's station, one cycle each, into the slice's fill buffer, and each of the three holds two fills. A fill at the front of the fill buffer is written or discarded within 4 cycles. Every transferred fill is either written or discarded. A written fill takes the first invalid way of its set, or the pseudo-LRU way when all four are valid, and replaces what was there. The testbench sees a written fill only through later lookups.
 
 Each set has a 3-bit tree pseudo-LRU, cleared by ``rst_n``. Bit 0 chooses between ways 0 and 1 (0) and ways 2 and 3 (1), bit 1 chooses way 0 (0) or way 1 (1), and bit 2 chooses way 2 (0) or way 3 (1). A hit, in its way-select cycle, and a written fill, in its write cycle, set the bits on their way's path to point away from that way. When a hit and a fill update one set in one cycle, the fill's update is kept. The victim of a fill is the lowest invalid way, or the way that the bits point to when all four are valid.
 
@@ -216,14 +216,14 @@ The table walker must follow two rules:
 Generation and discards
 -----------------------
 
-Each slice counts the invalidation messages that its walker has taken (SYNC is not counted) in a 16-bit generation, which a miss response returns. A fill is discarded when:
+Each slice counts the invalidation messages that its walker has taken (SYNC is not counted) in a 16-bit generation, which a miss response returns. A miss returns the generation at the end of the cycle in which its tag data arrives, counting a message taken in that cycle. A fill is discarded when:
 
 * its generation differs from the slice's generation in its array-write cycle, where the generation already includes a message taken in that cycle, or
 * it arrives within 32,768 cycles after ``rst_n`` ends, including the initial reset.
 
 Any invalidation therefore discards every fill in flight on that slice, whatever its VMID.
 
-To keep a port from starving while unrelated invalidations stream in, a slice counts consecutive generation discards. When the count reaches the discard limit (register ``FILL_CTRL``, default 4, 0 turns this off) the walker takes no new message until a fill is written or the hold timeout (``FILL_CTRL``, default 32 units of 64 cycles) ends. The count then restarts. During the hold the slice's tree credits run out and the root stops that slice's traffic, so a SYNC can take up to the hold timeout longer.
+To keep a port from starving while unrelated invalidations stream in, a slice counts consecutive generation discards. When the count reaches the discard limit (register ``FILL_CTRL``, default 4) the count restarts, and the walker takes no new message until a fill is written or the hold timeout (``FILL_CTRL``, default 32 units of 64 cycles) ends. A hold lasts exactly timeout x 64 cycles from the cycle after the discard that starts it, unless a fill is written first. A timeout of 0 starts no hold, and the count restarts. With a limit of 0 no hold starts, but discards are still counted (up to 15), so writing a limit at or below the count starts a hold at once. During the hold the slice's tree credits run out and the root stops that slice's traffic, so a SYNC can take up to the hold timeout longer.
 
 Collisions
 ----------
@@ -240,7 +240,7 @@ Each slice's arrays do one thing per cycle: a walk read, a lookup read or a fill
    * - lookup and fill on one set
      - a lookup that reads after the fill's write cycle sees the new entry. One that reads before does not
    * - fill and walk on one valid bit in one cycle
-     - the clear wins and the entry stays invalid
+     - the walk clears only a way that is valid in its data cycle. A fill that replaces a valid matching entry in that cycle loses to the clear, and a fill into a way that was invalid is kept even if the old tag in that way matches
    * - fill against an accepted invalidation
      - the fill is discarded if the walker took any invalidation after the fill's miss response, even in the fill's write cycle
    * - fill waiting with lookups waiting
@@ -248,7 +248,7 @@ Each slice's arrays do one thing per cycle: a walk read, a lookup read or a fill
    * - SYNC against outstanding walks and held responses
      - as given under SYNC completion
    * - two fills of one page
-     - both are written, in different ways, and the lowest way answers lookups
+     - both are written by the victim rule, so the second replaces the first only when the bits point at its way, and the lowest way that holds the page answers lookups
    * - lookups of different ports
      - independent, because every port has its own slice
 
@@ -289,7 +289,7 @@ The register block is an AHB-Lite slave on ``hclk`` with zero wait states and an
      - ``CMD_STATUS``
      - RO
      - 0
-     - [15:0] commands taken, [31:16] SYNCs completed, both wrapping
+     - [15:0] commands written into the command buffer, which leaves out commands still waiting in the top's two-entry command stage while the buffer is full. [31:16] SYNCs completed, each counted when all four slices have acknowledged it, which can be before ``cmd_done_*`` transfers it. Both wrap
    * - 0x14
      - ``BUSY``
      - RO
@@ -301,7 +301,7 @@ The register block is an AHB-Lite slave on ``hclk`` with zero wait states and an
      - 0
      - [15:0] fills written, [31:16] fills discarded, both wrapping
 
-``FILL_CTRL`` reaches the slices in ``clk``, and ``SENSOR_CFG`` reaches the sensor in ``ref_clk``, a few cycles of the receiving clock after the write. Read-only registers are snapshots of the ``clk`` side, renewed continuously, so a read can be up to about 20 ``hclk`` cycles old.
+``FILL_CTRL`` reaches the slices in ``clk``, and ``SENSOR_CFG`` reaches the sensor in ``ref_clk``, a few cycles of the receiving clock after the write. Read-only registers are snapshots of the ``clk`` side, renewed continuously, so a read can be up to about 20 ``hclk`` cycles old. While ``clk`` is in reset, ``CMD_STATUS``, ``BUSY`` and ``SLICEN_FILLS`` read zero, after the usual snapshot delay, and ``SENSOR`` keeps its value.
 
 Sensor
 ------
@@ -352,7 +352,7 @@ Each domain has its own reset, and a reset of one domain leaves the other two ru
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition, with two exceptions. The ready inputs ``lookup_resp_ready`` and ``cmd_done_ready`` reach their output registers through one gate level, because a registered ready could not keep one response a cycle flowing. ``rst_n`` drives the synchronous resets directly, so that the root and the slices enter and leave reset on the same edge.
+Every partition port is registered inside the partition, with two exceptions. The ready inputs ``lookup_resp_ready`` and ``cmd_done_ready`` reach their output registers through one gate level, because a registered ready could not keep one response a cycle flowing. ``lookup_resp_ready`` also reaches the slice's arbiter through its count of lookups past the arrays, because a response frees its place in that count in the cycle the port takes it. ``rst_n`` drives the synchronous resets directly, so that the root and the slices enter and leave reset on the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ Every partition port is registered inside the partition, with two exceptions. Th
    * - ``tree_credit``, ``tree_sync_ack``
      - in
      - 4, 4
-     - one bit per slice
+     - one bit per slice. A credit and an acknowledgement of one slice may arrive in the same cycle
    * - ``status_cmd_count``, ``status_sync_count``, ``status_buffer_level``
      - out
      - 16, 16, 8

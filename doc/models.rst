@@ -135,7 +135,7 @@ The interface and the architecture leave these choices open. The models check th
 
 #. The walker takes no message while it waits for a SYNC acknowledge. The acknowledge waits for the lookups that were in the tag compare and way select stages and in the response buffer in the cycle the walker took the SYNC. These include every response read before the last clear.
 #. The walker may take its next message in the cycle in which the tag data of the previous walk's last read arrives.
-#. A lookup samples the valid bits in the cycle its tag data arrives, as the walker does, and a miss returns the generation of that cycle.
+#. A lookup samples the valid bits in the cycle its tag data arrives, as the walker does, and a miss returns the generation at the end of that cycle, counting a message that the walker takes in it.
 #. The response buffer holds 4 responses. A lookup is granted the arrays only while fewer than 4 lookups are in the tag compare and way select stages and in the buffer, so a stalled port never overflows the buffer and a ready port sees one lookup per cycle.
 #. ``lookup_req_ready`` is high in a cycle only if the request register is empty or its lookup is granted in that cycle. The register holds the value computed from the next state of the arbiter.
 #. ``fill_ready`` is high while the skid register is empty, so a slice takes at most one fill every second cycle.

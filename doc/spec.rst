@@ -66,7 +66,7 @@ A command enters the root through a skid register and is written into the comman
 
 Each slice takes the message into an 8-entry FIFO and returns a credit when its range walker takes it out. The walker reads one set per granted array cycle, compares the four tags against the message under its mask, and clears the matching valid bits in the cycle in which the tag data arrives. A SYNC is a marker in every queue. The slice acknowledges it once every earlier walk has ended and every lookup response read before the last clear has been taken, and the root completes it on ``cmd_done_*`` when all four slices have acknowledged.
 
-Lookups enter each slice at its own port. Way w of the slice has a tag array (VA[47:20], VMID, ASID, global bit) and a data array (PA[47:12], attributes, permissions). Valid bits (1,024) and tree pseudo-LRU bits (256 x 3) are flops. A fill from the table walker enters through the top's fill skid, is routed on ``fill_slice`` to the slice's station and waits in the slice's fill skid for an array cycle.
+Lookups enter each slice at its own port. Way w of the slice has a tag array (VA[47:20], VMID, ASID, global bit) and a data array (PA[47:12], attributes, permissions). Valid bits (1,024) and tree pseudo-LRU bits (256 x 3) are flops. A fill from the table walker enters through the top's fill stage, is routed on ``fill_slice`` to the slice's station and waits in the slice's fill buffer for an array cycle.
 
 Root
 ----
@@ -94,11 +94,11 @@ Root
 Slice
 -----
 
-The arrays do exactly one thing per cycle: a walk read, a lookup read or a fill write. While a walk is active it gets every second cycle. The other cycles go to lookups, except that a waiting fill takes the next one, and fills and lookups alternate when both wait. The lookup pipeline has a request register, the array read, the tag compare, the way select and a response skid register. The arrays are addressed from the request register through the arbiter, and ``lookup_req_ready`` lets at most one accepted lookup wait in front of the arrays, because a longer queue adds to the latency.
+The arrays do exactly one thing per cycle: a walk read, a lookup read or a fill write. While a walk is active it gets every second cycle. The walker reads the first set of a message in the cycle after it takes the message and then every second cycle, so set first + i is read in cycle take + 1 + 2i and cleared in the next cycle. The other cycles go to lookups, except that a waiting fill takes the next one, and fills and lookups alternate when both wait. The lookup pipeline has a request register, the array read, the tag compare, the way select and a response buffer of the output register and three skid entries. A lookup is granted the arrays only while fewer than 4 lookups are in the tag compare and way-select stages and in the response buffer, and a response frees its place in the cycle the port takes it. The arrays are addressed from the request register through the arbiter, and ``lookup_req_ready`` lets at most one accepted lookup wait in front of the arrays, because a longer queue adds to the latency.
 
 The path from the tag array's output through the walker's compare to the valid-bit clear is the critical path of the design. No stage is added to it, because a stage there opens a cycle in which a fill can restore an entry that the walk has passed.
 
-A fill is checked in its array-write cycle. Its generation must equal the slice's, counting any message that the walker takes in the same cycle. The victim is the first invalid way of the set, or the pseudo-LRU way. When a walk clear and a fill set meet on one valid bit, the clear wins.
+A fill is checked in its array-write cycle. Its generation must equal the slice's, counting any message that the walker takes in the same cycle. The victim is the first invalid way of the set, or the pseudo-LRU way. A walk clears only a way whose valid bit is set in its data cycle, and when that clear and a fill set meet on one valid bit, the clear wins. A fill that replaces a valid matching entry in the walk's data cycle is therefore lost, and a fill into a way that was invalid in that cycle is kept even if the old tag in that way matches.
 
 Discard hold
 ~~~~~~~~~~~~
@@ -110,7 +110,7 @@ Top
 
 The top holds the command and completion skid stages, one tree and fill station above each slice, the fill distributor, the AHB-Lite slave and its registers on ``hclk``, the sensor readout on ``ref_clk``, the reset synchronizers and the sensor.
 
-In every skid stage the output word loads whenever the output is free and the skid word whenever it is empty, and only the valid flops decide what is passed on. An input's valid therefore drives a few control flops and no data enable. In the first design the valid enabled all 130 data flops of the command and fill stages, and flat timing of run 028 put the subsystem's worst setup path there, from ``cmd_valid`` at +5.1 ps at SS. The change was made after RTL freeze for that reason, and run 029 gives the command link +69.9 ps and the fill port +181.8 ps on the same paths.
+In every skid stage the output word loads whenever the output is free and the skid word whenever it is empty, and only the valid flops decide what is passed on. An input's valid therefore drives a few control flops and no data enable. The output is free when it is empty or taken in that cycle, except in the SYNC completion stage, which loads its output register only while it is empty, so completions leave at most one every second cycle, as they do from the root. In the first design the valid enabled all 130 data flops of the command and fill stages, and flat timing of run 028 put the subsystem's worst setup path there, from ``cmd_valid`` at +5.1 ps at SS. The change was made after RTL freeze for that reason, and run 029 gives the command link +69.9 ps and the fill port +181.8 ps on the same paths.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Resets
 
 Each domain has its own active-low reset, and a reset of one domain alone leaves the other two running. The logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and ``ref_rst_n`` are synchronized in the top, and the partitions receive the synchronized, pipelined ``clk`` reset as an ordinary input. ``hresetn`` is the synchronous reset of the ``hclk`` domain without a synchronizer, because AHB-Lite releases it on an ``hclk`` edge and a master may start a transfer in the first cycle after it.
 
-A crossing's sender holds its reset indication until the receiver acknowledges it, even after the reset ends. A reset of one ``hclk`` cycle therefore still reaches the ``ref_clk`` side, whose edges are 10 ns apart. While a sender is in reset or its indication is held, the receiver takes no transfer and marks its copy stale or loads the defaults. After a receiver's reset alone, the sender transfers every register again, so both ends agree after any reset.
+A crossing's sender holds its reset indication until the receiver acknowledges it, even after the reset ends. A reset of one ``hclk`` cycle therefore still reaches the ``ref_clk`` side, whose edges are 10 ns apart. While a sender is in reset or its indication is held, the receiver takes no transfer. The ``clk`` copy of ``FILL_CTRL`` and the ``ref_clk`` copy of ``SENSOR_CFG`` then take their reset values, the ``clk`` copy of the sensor codes is marked stale, and on the ``hclk`` side ``CMD_STATUS``, ``BUSY`` and ``SLICEN_FILLS`` read zero while ``SENSOR`` keeps its value. After a receiver's reset alone, the sender transfers every register again, so both ends agree after any reset.
 
 After ``rst_n`` every slice discards fills for 32,768 cycles, because a fill whose miss came before the reset may carry a generation that the reset has reused.
 
@@ -346,7 +346,7 @@ Release 1.0 (run 032) had the root in the plan's 110:48 shape, 128.95 x 57.51 um
 Spare cells
 -----------
 
-Every level carries clusters of spare cells, so that a later functional fix of a few dozen gates and a few registers can be made in metal only, on the base layers of this release. Such a fix cannot add, resize or move a cell. It disconnects the inputs of the spares it uses from their tie net and connects them and the open outputs to functional nets, and the rest of the cluster stays tied.
+The flow can give every level clusters of spare cells, so that a later functional fix of a few dozen gates and a few registers can be made in metal only, on the base layers of a build that has them. The build of record places none (``SPARE_CELLS`` is 0 in ``flow/common/common.mk``), because the top did not close with them (run 039), and the figures below come from run 039's build of commit 7b99beb, where ``SPARE_CELLS=1`` and the metal-only change flow of ``eco/README.rst`` run. Such a fix cannot add, resize or move a cell. It disconnects the inputs of the spares it uses from their tie net and connects them and the open outputs to functional nets, and the rest of the cluster stays tied.
 
 The cluster holds what the levels' logic uses most. In the synthesized netlists (``1_2_yosys.v``) the slice's logic is mostly inverters, NAND2, buffers and AND-OR and OR-AND gates, the root's mostly OAI22, buffers, inverters and OR gates, and the top's own mostly inverters, AND2, buffers, NAND2, OR2 and AND-OR gates. Every register is ``SDFHx1_ASAP7_75t_L``, in the partitions after scan replacement and in the top from synthesis on. The partitions' clock gates are ``ICGx1_ASAP7_75t_R``. The top has no clock gate of its own, so its clusters carry none. Spare gates there formed a clock tree of their own, whose root the top's register delay chain fed across the root partition, and global routing overflowed on it. AND-OR and OR-AND functions are built from AOI22, OAI22 and an inverter, so a cluster holds the cells below. Area is the master's LEF size, and leakage is the master's state-independent leakage in the Liberty at TT (0.7 V, 25 C) and at SS (0.63 V, 100 C).
 
@@ -785,19 +785,19 @@ Budgets are given as input and output delays on ``clk`` in the functional mode. 
      - ``lookup_req_*``, ``lookup_resp_*``
      - the subsystem's lookup pins
      - 450 ps, 0 ps
-     - 450 ps, 0 ps
+     - 450 ps, -30 ps
    * - ``tlbi_slice``
      - ``fill_*``, ``tree_*``, ``config_*``, ``status_*``, ``rst_n``, ``scan_*``
      - a station or register flop of the top
      - 350 ps, 0 ps
-     - 350 ps, 0 ps
+     - 350 ps, -30 ps
    * - ``tlbi_root``
      - ``cmd_*``, ``cmd_done_*``, ``tree_*``, ``status_*``, ``rst_n``, ``scan_*``
      - a station or register flop of the top
      - 350 ps, 0 ps
-     - 350 ps, 0 ps
+     - 350 ps, -30 ps
 
-In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock, as at the subsystem's pins.
+In the shift mode every port has 3.0 ns in both directions against the 10 ns shift clock, as at the subsystem's pins, with the same minimum delays as in the functional mode. The port entries of each partition's sign-off configuration give these budgets for both modes, with a minimum ``output_ns`` of -0.03 in every entry.
 
 Ports driven by a station
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,6 +832,8 @@ The lookup ports pass from the subsystem's south pins to the slice without a flo
 Hold
 ~~~~
 
-Every minimum delay is 0 ps. A station 50 um away already delays its data by 63 ps at FF (38 ps clock to output and 28 ps for one stage, less the 5% early derate), which covers the clock offset between the station and the partition's registers. The partition's flow repairs hold against the 0 ps figure, so the top needs no hold margin of its own on these ports.
+An input is driven by a station 50 um away or more, which delays its data by at least 63 ps at FF (38 ps clock to output and 28 ps for one stage, less the 5% early derate). This covers the clock offset between the station and the partition's registers, so every minimum input delay is 0 ps and the top needs no hold margin of its own on the inputs.
+
+An output is captured by a station or register flop of the top that may be clocked up to 30 ps after the partition's mean arrival, and the top's side of that path has no clock to output of its own, so the 63 ps does not apply. Every output, the lookup ports included, therefore has a minimum delay of -30 ps in both modes, which means that it must hold its value 30 ps past the partition's mean clock arrival, plus the 8 ps hold uncertainty. The partition's flow repairs hold against these figures. The offset that the output budget assumes, a top register that captures a partition output clocked at most 30 ps after the mean clock arrival at that partition's registers, is held by flat timing, which reports the offset of every such register as ``station_offset`` in its log at each run and fails above 30 ps.
 
 The scan enable is held constant by case analysis in both sign-off modes (0 in the functional mode, 1 in shift), so its budget binds nothing there. The flow leaves it free and gives it one 10 ns shift cycle, so that placement and hold repair also see the scan paths.

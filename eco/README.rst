@@ -1,7 +1,7 @@
 Metal-only changes
 ==================
 
-Every level carries clusters of spare cells, as the specification's section on spare cells describes them. Once the base layers of a release are made, a fix of a few gates can be made in metal alone by wiring those spares into the logic. This folder holds the edit lists of such changes, one folder a change. ``drill/`` is the release 1.2 drill, a logically neutral inverter pair on the slice and on the top, which proves the flow and is not released.
+The change flow needs a build with spare cells, as the specification's section on spare cells describes them. The build of record places none (``SPARE_CELLS`` is 0), so these targets stay outside ``make signoff`` and CI, and they run at commit 7b99beb, whose build places the clusters (run 040). Once the base layers of a release are made, a fix of a few gates can be made in metal alone by wiring those spares into the logic. This folder holds the edit lists of such changes, one folder a change. ``drill/`` is the release 1.2 drill, a logically neutral inverter pair on the slice and on the top, which proves the flow and is not released.
 
 How a change is built
 ---------------------
