@@ -10,8 +10,12 @@ targets_stage = $(or $(TARGETS_STAGE_$(1)),$(TARGETS_STAGE))
 # The final databases may come from an ECO variant
 targets_variant = $(or $(FINAL_VARIANT_$(1)),base)
 
+# Pass the flow's default SPARE_CELLS=0, on which the check leaves out the spare targets
+SPARE_CELLS ?= 0
+
 # The stage summary of global routing drops the step's number
 check_targets = mkdir -p $(TARGETS_OUT) && set -o pipefail && \
+  SPARE_CELLS=$(SPARE_CELLS) \
   CHECK_DESIGN=tlbi_$(1) \
   CHECK_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/$(call targets_variant,$(1))/$(call targets_stage,$(1)).odb \
   CHECK_FLOORPLAN_ODB=$(TARGETS_FLOW)/$(1)/results/asap7/tlbi_$(1)/base/2_floorplan.odb \
@@ -28,5 +32,5 @@ check-targets-top:
 
 # Each case breaks one target of a good database and must fail on it
 check-targets-cases:
-	FINAL_VARIANT_slice=$(FINAL_VARIANT_slice) FINAL_VARIANT_root=$(FINAL_VARIANT_root) FINAL_VARIANT_top=$(FINAL_VARIANT_top) TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
+	SPARE_CELLS=$(SPARE_CELLS) FINAL_VARIANT_slice=$(FINAL_VARIANT_slice) FINAL_VARIANT_root=$(FINAL_VARIANT_root) FINAL_VARIANT_top=$(FINAL_VARIANT_top) TARGETS_FLOW=$(TARGETS_FLOW) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_STAGE_slice=$(TARGETS_STAGE_slice) \
 	  TARGETS_STAGE_root=$(TARGETS_STAGE_root) TARGETS_STAGE_top=$(TARGETS_STAGE_top) tests/cases/targets/run.sh

@@ -358,7 +358,10 @@ dict for {level pins} $unclocked {
   lappend failures "$level: [llength $pins] registers see no clock edge, first [lindex $pins 0]"
 }
 
-# Tabulate the clock insertion delay at the registers of each level, as the late arrival of the rising edge
+# Tabulate the clock insertion delay at the registers of each level, as the late arrival of the rising edge.
+# Keep each level's mean and each top register's arrival for the station offset check.
+set level_means {}
+set top_arrivals {}
 set stream [open $out/clocks.rpt w]
 puts $stream [format "%-10s %-8s %9s %8s %8s %8s %8s" level clock registers min mean max spread]
 foreach clock [all_clocks] {
@@ -366,7 +369,11 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival > -1e20} {
-      dict lappend arrivals [level $pin] $arrival
+      set level [level $pin]
+      dict lappend arrivals $level $arrival
+      if {$level eq "top"} {
+        dict set top_arrivals [get_full_name [$pin instance]] [get_name $clock] [list $arrival [get_full_name $pin]]
+      }
     }
   }
   foreach level [lsort [dict keys $arrivals]] {
@@ -374,6 +381,7 @@ foreach clock [all_clocks] {
     set least [tcl::mathfunc::min {*}$values]
     set most [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set level_means $level [get_name $clock] $mean
     set row [format "%-10s %-8s %9d %8.1f %8.1f %8.1f %8.1f" \
       $level [get_name $clock] [llength $values] $least $mean $most [expr {$most - $least}]]
     puts $stream $row
@@ -388,6 +396,98 @@ close $stream
 report_clock_latency >> $out/clocks.rpt
 report_clock_skew -setup >> $out/clocks.rpt
 report_clock_skew -hold >> $out/clocks.rpt
+
+# Check the station offset. A partition's outputs hold only 30 ps past the mean clock arrival at its registers, so
+# a top register that captures one must be clocked at most FLAT_STATION_OFFSET ps after that mean. Registers on
+# another clock capture through a crossing, which has no hold check, and are left out.
+set station_limit [parameter FLAT_STATION_OFFSET 30]
+set station_problems {}
+if {![string is double -strict $station_limit]} {
+  lappend station_problems "FLAT_STATION_OFFSET '$station_limit' is no number"
+}
+set stream [open $out/station_offset.rpt w]
+puts $stream [format "%-10s %-8s %8s %8s  %s" partition clock mean offset register]
+foreach partition [dict keys $parasitics] {
+  if {$partition eq ""} {
+    continue
+  }
+  set instance [sta::find_instance $partition]
+  if {$instance eq "NULL" || [$instance is_leaf]} {
+    lappend station_problems "$partition is no partition instance"
+    continue
+  }
+  if {![dict exists $level_means $partition]} {
+    lappend station_problems "$partition has no clocked registers"
+    continue
+  }
+  set means [dict get $level_means $partition]
+
+  # Find the top registers that the partition's outputs reach
+  set outputs {}
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  $pins finish
+  if {![llength $outputs]} {
+    lappend station_problems "$partition has no output pins"
+    continue
+  }
+  set capturing {}
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+    if {![$endpoint is_top_level_port] && [level $endpoint] eq "top"} {
+      dict set capturing [get_full_name [$endpoint instance]] 1
+    }
+  }
+
+  # Measure each one's clock arrival against the partition's mean on the same clock
+  set offsets {}
+  set other 0
+  foreach register [dict keys $capturing] {
+    set measured 0
+    if {[dict exists $top_arrivals $register]} {
+      dict for {clock arrival} [dict get $top_arrivals $register] {
+        if {[dict exists $means $clock]} {
+          lassign $arrival time pin
+          lappend offsets [list [expr {$time - [dict get $means $clock]}] $pin $clock]
+          set measured 1
+        }
+      }
+    }
+    if {!$measured} {
+      incr other
+    }
+  }
+  set offsets [lsort -real -decreasing -index 0 $offsets]
+  foreach row $offsets {
+    lassign $row offset pin clock
+    puts $stream [format "%-10s %-8s %8.1f %+8.1f  %s" $partition $clock [dict get $means $clock] $offset $pin]
+  }
+  if {![llength $offsets]} {
+    say "station_offset $partition: [llength $outputs] outputs reach no top register on its clocks, $other on other clocks or edges"
+    lappend station_problems "$partition: [llength $outputs] outputs reach no top register on its clocks"
+    continue
+  }
+  lassign [lindex $offsets 0] worst pin clock
+  say [format "station_offset %s: %d capturing registers, %d on other clocks or edges left out, worst %+.1f ps past the %s mean %.1f ps at %s" \
+    $partition [llength $offsets] $other $worst $clock [dict get $means $clock] $pin]
+  if {$worst > $station_limit} {
+    set over 0
+    foreach row $offsets {
+      incr over [expr {[lindex $row 0] > $station_limit}]
+    }
+    lappend station_problems [format "%s: worst %+.1f ps at %s, %d of %d registers over the limit of %s ps" \
+      $partition $worst $pin $over [llength $offsets] $station_limit]
+  }
+}
+close $stream
+foreach problem $station_problems {
+  lappend failures "station_offset: $problem"
+}
+say "station_offset: [expr {[llength $station_problems] ? "FAIL" : "PASS"}]"
 
 # Count the endpoints of each level with room for a metal-only fix: at least FLAT_ROOM_SETUP ps of setup
 # slack in a run at SS, at least FLAT_ROOM_HOLD ps of hold slack in a run at FF

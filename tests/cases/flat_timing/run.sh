@@ -102,6 +102,11 @@ prepare() {
       FLAT_SDC="$folder/tlbi_top_func.sdc constraints/tlbi_top_crossings.sdc"
       expected="failed: setup slack"
       ;;
+    station_offset)
+      # Set the limit far below any offset that the clock trees give, so that every partition is over it
+      export FLAT_STATION_OFFSET=-1000
+      expected="failed: station_offset: u_slice0: worst"
+      ;;
   esac
   echo "$expected" > "$folder/expected.txt"
 }
@@ -130,7 +135,7 @@ run_case() {
 }
 
 # Two cases at a time, one thread each
-names="missing_spef black_box command_error unannotated_net unmatched_name module_pin tight_clock"
+names="missing_spef black_box command_error unannotated_net unmatched_name module_pin tight_clock station_offset"
 running=0
 for name in $names; do
   say "$name: started"

@@ -22,6 +22,26 @@ cases=(
   "loose_flop|FAIL: 1 scan flops are on no chain"
 )
 
+# Skip the spare cases unless the build placed spare clusters (SPARE_CELLS=1), since they edit a spare register
+if [ "${SPARE_CELLS:-0}" = 0 ]; then
+  skipped=()
+  kept=()
+  for entry in "${cases[@]}"; do
+    if [[ $entry == spare_* ]]; then
+      skipped+=("${entry%%|*}")
+    else
+      kept+=("$entry")
+    fi
+  done
+  cases=("${kept[@]}")
+  echo "SKIP: floorplan cases ${skipped[*]}, SPARE_CELLS is 0, so the build places no spare registers"
+fi
+if [ "${#cases[@]}" -eq 0 ]; then
+  echo "floorplan cases: no case to run"
+  echo "FLOORPLAN CASES FAIL"
+  exit 1
+fi
+
 # The good database must pass, so that each failure below comes from its edit
 echo "floorplan cases: checking the good database $CHECK_ODB"
 openroad -no_splash -threads 1 -exit "$script" > "$out/good.log" 2>&1

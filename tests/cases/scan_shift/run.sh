@@ -33,6 +33,22 @@ fail() {
   exit 1
 }
 
+# Skip the spare cases unless the build placed spare clusters (SPARE_CELLS=1), since they edit a spare register
+if [ "${SPARE_CELLS:-0}" = 0 ]; then
+  skipped=()
+  kept=()
+  for entry in "${cases[@]}"; do
+    if [[ $entry == spare_* ]]; then
+      skipped+=("${entry%%|*}")
+    else
+      kept+=("$entry")
+    fi
+  done
+  cases=("${kept[@]}")
+  echo "SKIP: scan-shift cases ${skipped[*]}, SPARE_CELLS is 0, so the build places no spare registers"
+fi
+[ "${#cases[@]}" -gt 0 ] || fail "no case to run"
+
 rm -rf "$build"
 mkdir -p "$build"
 

@@ -19,6 +19,11 @@ miss() {
 levels=${TARGETS_LEVELS:-slice root top}
 pattern=${TARGETS_CASES:-*}
 
+# Spare clusters are off unless the build placed them (SPARE_CELLS=1). The check then leaves out the spare
+# targets, so their cases are skipped.
+export SPARE_CELLS=${SPARE_CELLS:-0}
+skipped=0
+
 for level in $levels; do
   stage_variable=TARGETS_STAGE_$level
   stage=${!stage_variable:-${TARGETS_STAGE:-6_final}}
@@ -39,10 +44,15 @@ for level in $levels; do
     continue
   fi
 
+  spare_cases=()
   for case in tests/cases/targets/$level/$pattern.tcl; do
     [ -f "$case" ] || continue
     name=$(basename "$case" .tcl)
     target=${name%%.*}
+    if [ "$SPARE_CELLS" = 0 ] && [[ $target == spare_* ]]; then
+      spare_cases+=("$level/$name")
+      continue
+    fi
     log=$out/$level/$name.log
     cases=$((cases + 1))
     openroad -no_splash -threads 1 -exit "$case" > "$log" 2>&1
@@ -61,14 +71,18 @@ for level in $levels; do
       echo "  ok   $level/$name: $after"
     fi
   done
+  if [ ${#spare_cases[@]} -gt 0 ]; then
+    echo "  SKIP ${spare_cases[*]}: SPARE_CELLS is 0, so the build places no spare clusters"
+    skipped=$((skipped + ${#spare_cases[@]}))
+  fi
 done
 
 if [ $cases -eq 0 ]; then
-  echo "TARGET CASES FAIL: no case matched '$pattern' in $levels"
+  echo "TARGET CASES FAIL: no case run of those matching '$pattern' in $levels ($skipped skipped)"
   exit 1
 fi
 if [ $failed -gt 0 ]; then
   echo "TARGET CASES FAIL: $failed of $cases"
   exit 1
 fi
-echo "TARGET CASES PASS: $cases cases"
+echo "TARGET CASES PASS: $cases cases, $skipped skipped"
