@@ -147,7 +147,7 @@ switch $design {
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 # Leave out the spare targets where the build places no spare clusters
-if {[info exists ::env(SPARE_CELLS)] && !$::env(SPARE_CELLS)} {
+if {![info exists ::env(SPARE_CELLS)] || !$::env(SPARE_CELLS)} {
   set level_targets [lsearch -all -inline -not -glob $level_targets spare_*]
   puts "SKIP: spare targets, SPARE_CELLS is 0"
 }

@@ -288,6 +288,15 @@ module tlbi_tb;
   int            max_miss_latency = 0;
   bit            measure_latency = 1'b0;
 
+  // Latency bounds after response stalls. A port's ready_since is the cycle
+  // since which it has been ready without a break, or -1 while it is low.
+  // Index 0 of the counts is for lookups with the port ready from their own
+  // cycle on, index 1 for lookups taken in the last cycle of a stall.
+  bit            bound_latency = 1'b0;
+  longint        ready_since [PORTS] = '{default: -1};
+  longint        bounded_count [2] = '{default: 0};
+  int            bounded_worst [2] = '{default: 0};
+
   // ------------------------------------------------------------------
   // Table walker model and fills
 
@@ -355,6 +364,8 @@ module tlbi_tb;
   bit           done_seen = 1'b0;
   logic [15:0]  done_first_id;
   longint       syncs_taken = 0;
+  longint       done_transfer_cycle = -2;
+  logic [15:0]  done_transfer_id;
 
   // ------------------------------------------------------------------
   // Reset tracking on clk
@@ -448,6 +459,31 @@ module tlbi_tb;
     walks.push_back(walk);
   endfunction
 
+  // A lookup takes at most 7 cycles with its port ready from the request's
+  // own cycle on, and at most 8 when taken in the last cycle of a stall
+  function automatic void check_latency(int port, longint sent, int latency);
+    int kind;
+    int bound;
+    if (ready_since[port] >= 0 && ready_since[port] <= sent)
+      kind = 0;
+    else if (ready_since[port] == sent + 1)
+      kind = 1;
+    else
+      return;
+    bound = 7 + kind;
+    bounded_count[kind]++;
+    if (latency > bounded_worst[kind])
+      bounded_worst[kind] = latency;
+    if (latency > bound && kind == 0)
+      report_error($sformatf("lookup%0d", port),
+                   $sformatf("request of cycle %0d answered after %0d cycles with the port ready from its cycle on, bound 7",
+                             sent, latency));
+    else if (latency > bound)
+      report_error($sformatf("lookup%0d", port),
+                   $sformatf("request taken in cycle %0d, the last of a response stall, answered after %0d cycles, bound 8",
+                             sent, latency));
+  endfunction
+
   function automatic void handle_response(int port, logic [63:0] word, longint first_cycle);
     request_t  request;
     prediction expected;
@@ -480,6 +516,8 @@ module tlbi_tb;
     if (request.epoch != model.epoch)
       return;
     latency = int'(first_cycle - request.sent);
+    if (bound_latency)
+      check_latency(port, request.sent, latency);
     if (response.hit) begin
       hit_count[port]++;
       if (measure_latency && latency > max_hit_latency)
@@ -628,6 +666,16 @@ module tlbi_tb;
       report_error("cmd_done", $sformatf("cmd_done_valid fell before SYNC %04h was taken", done_first_id));
       done_seen = 1'b0;
     end
+
+    // Completions leave at most one every second cycle, so valid stays low
+    // in the cycle after a transfer
+    if (cmd_done_valid && accept && done_transfer_cycle == now - 1)
+      report_error("cmd_done", $sformatf("cmd_done_valid with SYNC %04h in the cycle after SYNC %04h was taken (ready %0b)",
+                                         cmd_done_id, done_transfer_id, cmd_done_ready));
+    if (cmd_done_valid && cmd_done_ready && accept) begin
+      done_transfer_cycle = now;
+      done_transfer_id = cmd_done_id;
+    end
     case (done_mode)
       READY_ALWAYS: next_cmd_done_ready = 1'b1;
       READY_RANDOM: next_cmd_done_ready = rng.chance(done_ready_pct);
@@ -678,6 +726,10 @@ module tlbi_tb;
     // Lookup ports. While rst_n is low a response port may show anything until it goes idle,
     // and from power-up the reset reaches the slices only after its synchronizer.
     for (int port = 0; port < PORTS; port++) begin
+      if (!resp_ready[port])
+        ready_since[port] = -1;
+      else if (ready_since[port] < 0)
+        ready_since[port] = now;
       if (!rst_n) begin
         resp_seen[port] = 1'b0;
       end else if (resp_valid[port]) begin
@@ -1739,6 +1791,41 @@ module tlbi_tb;
     verify_population();
     check_generation_exact(0);
     check_command_status();
+
+    // The completion monitor checks the spacing at the pins as well
+    start_case("SYNCs back to back with cmd_done_ready held: completions one every second cycle");
+    for (int count = 2; count <= 4; count++) begin
+      ids.delete();
+      done_mode = READY_HELD;
+      for (int index = 0; index < count; index++) begin
+        send_sync(id);
+        ids.push_back(id);
+      end
+      wait_commands_sent(100);
+      for (int index = 1; index < count; index++)
+        if (sync_sent_cycle[ids[index]] != sync_sent_cycle[ids[index - 1]] + 1)
+          report_error("bench", $sformatf("SYNC %04h sent in cycle %0d, not right after SYNC %04h", ids[index],
+                                          sync_sent_cycle[ids[index]], ids[index - 1]));
+      wait_cycles(200);
+      if (!cmd_done_valid)
+        report_error("cmd_done", "no completion offered after 200 cycles of held cmd_done_ready");
+      done_mode = READY_ALWAYS;
+      foreach (ids[index])
+        wait_sync(ids[index], 500, seen);
+      wait_cycles(8);
+      for (int index = 1; index < count; index++)
+        if (!sync_taken_cycle.exists(ids[index]) || !sync_taken_cycle.exists(ids[index - 1]))
+          report_error("cmd_done", $sformatf("SYNC %04h or %04h never taken", ids[index - 1], ids[index]));
+        else if (sync_taken_cycle[ids[index]] - sync_taken_cycle[ids[index - 1]] < 2)
+          report_error("cmd_done", $sformatf("SYNC %04h taken in cycle %0d, SYNC %04h in cycle %0d, at most one every second cycle",
+                                             ids[index - 1], sync_taken_cycle[ids[index - 1]], ids[index],
+                                             sync_taken_cycle[ids[index]]));
+      note($sformatf("%0d SYNCs sent in cycles %0d to %0d, taken in cycles %0d to %0d", count,
+                     sync_sent_cycle[ids[0]], sync_sent_cycle[ids[count - 1]],
+                     sync_taken_cycle.exists(ids[0]) ? sync_taken_cycle[ids[0]] : -1,
+                     sync_taken_cycle.exists(ids[count - 1]) ? sync_taken_cycle[ids[count - 1]] : -1));
+    end
+    check_command_status();
   endtask
 
   // ------------------------------------------------------------------
@@ -1770,6 +1857,14 @@ module tlbi_tb;
     longint      count_before_reset;
     int unsigned written_total;
     int unsigned discarded_total;
+    target_t     latency_targets [$];
+    logic [35:0] miss_page;
+    longint      walk_end;
+    longint      ready_from;
+    longint      settled;
+    int          fill_number;
+    int          counted_hits;
+    int          slow_hits;
 
     // Neither of the first two cases writes a fill, so run them inside the
     // fill window that follows power-up
@@ -1986,6 +2081,129 @@ module tlbi_tb;
     check_fill_counters(written_total, discarded_total);
     check_generation_exact(2);
     check_command_status();
+
+    // Port 1 sends a request every cycle during full walks and stalls its
+    // responses for 1 to 12 cycles, with a fill for slice 1 sent in each
+    // cycle from four before the end of the stall to two after it, at both
+    // phases of the walk. Every lookup is held to the bounds of the
+    // interface's Lookups section.
+    start_case("lookup latency after response stalls on slice 1 during full walks, with a fill around each stall's end");
+    set_walker(1, 1'b0, 8, 24);
+
+    // Resident pages of port 1
+    for (int index = 0; index < 8; index++) begin
+      target.page = {28'h005_2000 + 28'(index), 8'hF0 + 8'(index)};
+      target.vmid = 16'h0320;
+      target.asid = 16'h0033;
+      latency_targets.push_back(target);
+      send_fill(1, translation(target.page, target.vmid, target.asid), longint'(model.issued), model.epoch);
+    end
+    wait_fills_done(1000, 1);
+    quiesce();
+
+    // Full load, with one page that always misses
+    miss_page = {28'h005_2100, 8'hF8};
+    walker_skip[{2'd1, miss_page}] = 1'b1;
+    set_pool(1, latency_targets);
+    pool[1].push_back('{page: miss_page, vmid: 16'h0320, asid: 16'h0033});
+    stream_load[1] = 100;
+    resp_mode[1] = READY_ALWAYS;
+    port_mode[1] = PORT_STREAM;
+    miss_log[1].delete();
+    bounded_count = '{default: 0};
+    bounded_worst = '{default: 0};
+    bound_latency = 1'b1;
+    walk_end = cycle;
+    fill_number = 0;
+    for (int stall = 1; stall <= 12; stall++)
+      for (int offset = -4; offset <= 2; offset++)
+        for (int shift = 0; shift < 2; shift++) begin
+          // Queue the next walk of every set before this one ends
+          if (walk_end - cycle < 200) begin
+            send_command(command_word(OP_INV_VMID, 16'h0D20, 16'h0000, 16'h0000));
+            walk_end = (walk_end > cycle ? walk_end : cycle) + 510;
+          end
+          wait_cycles(12 + shift);
+
+          // Give the fill the generation of the latest miss
+          if (miss_log[1].size() > 0)
+            miss = miss_log[1][miss_log[1].size() - 1];
+          else
+            miss = '{page: miss_page, vmid: 16'h0320, asid: 16'h0033, generation: longint'(model.issued),
+                     epoch: model.epoch, cycle: cycle};
+          page = {28'h005_2200 + 28'(fill_number), 8'(fill_number % 224)};
+          fill_number++;
+
+          // Stall and fill
+          resp_mode[1] = READY_HELD;
+          if (offset < 0) begin
+            wait_cycles(stall + offset > 0 ? stall + offset : 0);
+            send_fill(1, translation(page, 16'h0321, 16'h0033), miss.generation, miss.epoch);
+            wait_cycles(stall + offset > 0 ? -offset : stall);
+          end else
+            wait_cycles(stall);
+          resp_mode[1] = READY_ALWAYS;
+          if (offset >= 0) begin
+            wait_cycles(offset);
+            send_fill(1, translation(page, 16'h0321, 16'h0033), miss.generation, miss.epoch);
+          end
+          wait_cycles(16);
+        end
+    bound_latency = 1'b0;
+    note($sformatf("%0d lookups with the port ready from their cycle on, longest %0d cycles; %0d taken in the last cycle of a stall, longest %0d cycles",
+                   bounded_count[0], bounded_worst[0], bounded_count[1], bounded_worst[1]));
+    if (bounded_count[0] == 0 || bounded_count[1] == 0)
+      report_error("bench", "the stalls left a latency bound unmeasured");
+    if (fills_transferred[1] == 0)
+      report_error("bench", "no fill reached slice 1");
+
+    // With no walk and no fill, the responses left from a stall drain while
+    // the port takes one a cycle, and the hits after them take 4 cycles again
+    start_case("hits back at 4 cycles after a response stall on slice 1 at full load, no walk and no fill");
+    set_pool(1, latency_targets);
+    sync_and_wait(4000);
+    wait_fills_done(1000, 1);
+    wait_cycles(40);
+    for (int stall = 1; stall <= 10; stall++) begin
+      wait_cycles(24);
+      resp_mode[1] = READY_HELD;
+      wait_cycles(stall);
+      resp_mode[1] = READY_ALWAYS;
+      wait_cycles(2);
+      ready_from = ready_since[1];
+      response_log[1].delete();
+      keep_response_log = 1'b1;
+      wait_cycles(80);
+      keep_response_log = 1'b0;
+
+      // Hits requested once the stall has drained
+      settled = ready_from;
+      counted_hits = 0;
+      slow_hits = 0;
+      foreach (response_log[1][index]) begin
+        longint sent = response_log[1][index].sent;
+        if (!response_log[1][index].word[0] || sent < ready_from)
+          continue;
+        if (response_log[1][index].cycle - sent > 4 && sent + 1 > settled)
+          settled = sent + 1;
+        if (sent >= ready_from + 8) begin
+          counted_hits++;
+          if (response_log[1][index].cycle - sent > 4)
+            slow_hits++;
+        end
+      end
+      note($sformatf("%0d-cycle stall: hits take 4 cycles from the request %0d cycles after the port is ready",
+                     stall, settled - ready_from));
+      if (counted_hits < 60)
+        report_error("lookup1", $sformatf("only %0d hits 8 to 80 cycles after a %0d-cycle stall", counted_hits, stall));
+      if (slow_hits > 0)
+        report_error("lookup1", $sformatf("%0d of %0d hits requested 8 to 80 cycles after a %0d-cycle stall took more than 4 cycles",
+                                          slow_hits, counted_hits, stall));
+    end
+    port_mode[1] = PORT_IDLE;
+    quiesce();
+    check_fill_counters(written_total, discarded_total);
+    check_command_status();
   endtask
 
   // ------------------------------------------------------------------
@@ -2030,6 +2248,10 @@ module tlbi_tb;
     int unsigned discarded_after;
     int unsigned written_total;
     int unsigned discarded_total;
+    entry_t      kept_entry;
+    entry_t      late_entry;
+    entry_t      others [3];
+    longint      fill_sent;
 
     wait_fill_window();
 
@@ -2188,6 +2410,10 @@ module tlbi_tb;
       entry = translation(page, 16'h0403, 16'h0043);
       set_walker(port, 1'b1, 4, 8);
       for (int count = 1; count <= 5; count++) begin
+        // The response buffer holds four, so a fifth lookup reads the arrays
+        // only after the port takes a response, which is after the clear
+        int read_before;
+        read_before = count < 4 ? count : 4;
         miss_on(port, page, 16'h0403, 16'h0043, miss);
         wait_fills_done(500, port);
         wait_cycles(32);
@@ -2196,7 +2422,7 @@ module tlbi_tb;
         response_log[port].delete();
         keep_response_log = 1'b1;
         for (int index = 0; index < count; index++)
-          lookup(port, page, 16'h0403, 16'h0043, expect_hit(entry));
+          lookup(port, page, 16'h0403, 16'h0043, index < read_before ? expect_hit(entry) : expect_miss());
         wait_cycles(30);
         send_command(one_page(16'h0403, page));
         held_ids.delete();
@@ -2207,7 +2433,7 @@ module tlbi_tb;
         wait_cycles(150);
         if (sync_seen_cycle.exists(held_ids[0]))
           report_error("cmd_done", $sformatf("SYNC %04h completed while slice %0d held %0d responses read before the clear",
-                                             held_ids[0], port, count));
+                                             held_ids[0], port, read_before));
         resp_mode[port] = READY_PULSE;
         foreach (held_ids[index])
           wait_sync(held_ids[index], 3000, seen);
@@ -2217,10 +2443,10 @@ module tlbi_tb;
         if (response_log[port].size() != count)
           report_error($sformatf("lookup%0d", port), $sformatf("%0d of %0d held responses arrived",
                                                                response_log[port].size(), count));
-        else if (sync_seen_cycle[held_ids[0]] <= response_log[port][count - 1].cycle)
+        else if (sync_seen_cycle[held_ids[0]] <= response_log[port][read_before - 1].cycle)
           report_error("cmd_done", $sformatf("SYNC %04h seen at cycle %0d, before the last of %0d held responses of slice %0d was taken at %0d",
-                                             held_ids[0], sync_seen_cycle[held_ids[0]], count, port,
-                                             response_log[port][count - 1].cycle));
+                                             held_ids[0], sync_seen_cycle[held_ids[0]], read_before, port,
+                                             response_log[port][read_before - 1].cycle));
       end
     end
 
@@ -2263,6 +2489,82 @@ module tlbi_tb;
         wait_lookups_done(500);
       end
     ahb_write(REG_FILL_CTRL, FILL_CTRL_RESET);
+
+    // Set C8 of slice 3 holds A in way 0 and three entries of another VMID in
+    // ways 1 to 3. A one-page walk removes A and leaves its tag in way 0.
+    // Port 3 then looks up F in every cycle while a walk by A's VMID reads
+    // every set, and the fill of F goes into way 0. Each step moves the fill
+    // by one cycle against the walk's read of set C8.
+    start_case("fill into an invalid way that keeps a matching tag, in each cycle around a walk's read of its set");
+    set_walker(3, 1'b0, 8, 24);
+    kept_entry = translation({28'h006_6000, 8'hC8}, 16'h0410, 16'h0045);
+    late_entry = translation({28'h006_6010, 8'hC8}, 16'h0412, 16'h0045);
+    walker_skip[{2'd3, late_entry.page}] = 1'b1;
+
+    // Fill A into way 0 and the other VMID into ways 1 to 3
+    send_fill(3, kept_entry, longint'(model.issued), model.epoch);
+    wait_fills_done(500, 3);
+    for (int way = 1; way < 4; way++) begin
+      others[way - 1] = translation({28'h006_6000 + 28'(way), 8'hC8}, 16'h0411, 16'h0045);
+      send_fill(3, others[way - 1], longint'(model.issued), model.epoch);
+      wait_fills_done(500, 3);
+    end
+    wait_cycles(32);
+    lookup(3, kept_entry.page, kept_entry.vmid, kept_entry.asid, expect_hit(kept_entry));
+    foreach (others[index])
+      lookup(3, others[index].page, others[index].vmid, others[index].asid, expect_hit(others[index]));
+    wait_lookups_done(500);
+    for (int offset = 0; offset < 24; offset++) begin
+      // Leave A's tag in the invalid way 0
+      send_command(one_page(16'h0410, kept_entry.page));
+      sync_and_wait(3000);
+      read_fills(3, written_before, discarded_before);
+      set_pool(3, '{'{page: late_entry.page, vmid: late_entry.vmid, asid: late_entry.asid}});
+      stream_load[3] = 100;
+      port_mode[3] = PORT_STREAM;
+      wait_cycles(16);
+      miss_log[3].delete();
+      earlier = commands_sent;
+      send_command(command_word(OP_INV_VMID, 16'h0410, 16'h0000, 16'h0000));
+      send_sync(id);
+      wait_command_count(earlier + 1, transfer);
+
+      // Take the fill's generation from a miss after the walker took the walk
+      miss.generation = -1;
+      while (miss.generation != longint'(model.issued) && cycle - transfer < 300) begin
+        @(posedge clk);
+        if (miss_log[3].size() > 0)
+          miss = miss_log[3][miss_log[3].size() - 1];
+      end
+      if (miss.generation != longint'(model.issued))
+        report_error("lookup3", "no miss returned the generation of the walk by VMID 0410 within 300 cycles");
+      // The walk reads set C8 about 2 * 200 cycles after it starts
+      wait_until(transfer + 400 + offset);
+      send_fill(3, late_entry, miss.generation, miss.epoch);
+      wait_fills_done(500, 3);
+      fill_sent = last_fill_cycle[3];
+      wait_sync(id, 3000, seen);
+      port_mode[3] = PORT_IDLE;
+      wait_cycles(32);
+
+      // F stays, A is gone, and F's fill is counted as written
+      lookup(3, late_entry.page, late_entry.vmid, late_entry.asid, expect_hit(late_entry));
+      lookup(3, kept_entry.page, kept_entry.vmid, kept_entry.asid, expect_miss());
+      wait_lookups_done(500);
+      read_fills(3, written_after, discarded_after);
+      note($sformatf("fill of F sent %0d cycles after the walk command, written %0d and discarded %0d",
+                     fill_sent - transfer, written_after - written_before, discarded_after - discarded_before));
+      if (written_after - written_before != 1 || discarded_after != discarded_before)
+        report_error("ahb", $sformatf("SLICE3_FILLS counted %0d written and %0d discarded of one fill with the current generation",
+                                      written_after - written_before, discarded_after - discarded_before));
+
+      // Put A back into way 0
+      send_command(one_page(16'h0412, late_entry.page));
+      sync_and_wait(3000);
+      send_fill(3, kept_entry, longint'(model.issued), model.epoch);
+      wait_fills_done(500, 3);
+      wait_cycles(16);
+    end
 
     quiesce();
     check_fill_counters(written_total, discarded_total);
