@@ -17,7 +17,7 @@ set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 # Repair hold on the clk data inputs to 20 ps past their budget. Flat timing counts these budgets from the
 # mean of every register of the subsystem, partitions' included, which lies earlier at FF than the mean that
 # the top sees through the partitions' views, and the top's run of record missed hold there by 6.6 ps.
-set clk_data_inputs [concat $command_inputs $fill_inputs $lookup_inputs]
+set clk_data_inputs [concat $command_inputs $fill_inputs $lookup_inputs $clk_scan_inputs]
 set_input_delay {*}$clk_outside -min -20 $clk_data_inputs
 
 # Repair hold on the paths from the root's outputs as flat timing reads them. The root's timing view gives each
@@ -30,17 +30,17 @@ set_input_delay {*}$clk_outside -min -20 $clk_data_inputs
 # pin and its own paths as flat timing times them. A minimum delay through the pin raises the hold
 # requirement of those paths alone, with the clocks' latency and uncertainty kept; a hold uncertainty on the
 # registers that the outputs reach (commit a453213) also raised every other path into them, and hold repair
-# at the tree put in 2,112 buffers. Only the tree bus takes it (tree_valid, tree_slice, tree_data), where run
-# 034's flat misses lay: on the command link's outputs it put hold buffers on cmd_ready, which enables every
-# register of the command station, and sign-off read 0.69 ns of slew there and -28.3 ps of setup into the
-# done station (run 036), while run 034 had met flat hold on those outputs without it. The flow alone reads
-# this; sign-off times the functional constraints. Built from abstracts (CI), the top has no such table and
-# leaves this out.
+# at the tree put in 2,112 buffers. Every root output takes it but cmd_ready and the scan outputs: on cmd_ready,
+# which enables every register of the command station, it put in hold buffers, and sign-off read 0.69 ns of
+# slew there and -28.3 ps of setup into the done station (run 036). Run 041 missed flat hold at FF by 2.1 ps on
+# cmd_done_id and by 1.2 ps on status_cmd_count while only the tree bus took it, because the top's registers
+# stand up to 82 ps after the root's mean clock arrival. The flow alone reads this; sign-off times the
+# functional constraints. Built from abstracts (CI), the top has no such table and leaves this out.
 if {[info exists ::env(ROOT_OUTPUT_SPREAD)] && $::env(ROOT_OUTPUT_SPREAD) ne ""} {
   source $::env(ROOT_OUTPUT_SPREAD)
   set count 0
   foreach {port spread} $root_output_spread_ps {
-    if {![string match tree_* $port] || [string match tree_credit* $port] || [string match tree_sync_ack* $port]} {
+    if {$port eq "cmd_ready" || [string match scan_out* $port]} {
       continue
     }
     set root_pin [get_pins -quiet u_root/$port]
@@ -51,7 +51,7 @@ if {[info exists ::env(ROOT_OUTPUT_SPREAD)] && $::env(ROOT_OUTPUT_SPREAD) ne ""}
     incr count
   }
   if {!$count} {
-    error "No tree output of the root in $::env(ROOT_OUTPUT_SPREAD)"
+    error "No output of the root in $::env(ROOT_OUTPUT_SPREAD)"
   }
-  puts "Hold raised by the root's output spread on the paths through $count root tree outputs"
+  puts "Hold raised by the root's output spread on the paths through $count root outputs"
 }
