@@ -76,3 +76,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 039,slice,2ec465d+,signoff,15.4,0.0,10.0,0,0,3700.4,26470,spares (39 clusters); three ECO rounds routed in sessions of their own; SIGNOFF PASS with --record; power 63.241 mW against 62.452
 039,top,d7b44c2,eco,-258.8,-29341.9,6.3,0,0,,,spares (46 clusters, none with a clock gate); port register leaves balanced (29.9 ps at SS); two ECO rounds; reroutes drew fill station nets long (709.5 ps of wire); not signed off
 040,slice,4521d9e,signoff,15.4,0.0,10.0,0,0,3700.4,,metal-only drill: inverter pair of spare_x031y211 on u_arbiter/_11_; frozen 0 changes; equiv proved; SIGNOFF PASS with --record; not released
+041,slice,0bf8a68,signoff,6.5,0.0,10.2,0,0,3662.9,26611,port repairs; outputs held 30 ps past the mean; no spares; three ECO rounds; SIGNOFF PASS with --record
+041,root,0bf8a68,signoff,196.0,0.0,7.3,0,0,3592.9,16681,outputs held 30 ps past the mean; no spares; router-marker repair; SIGNOFF PASS with --record
+041,top,0bf8a68+,signoff,6.7,0.0,10.4,0,0,2198.8,,build A: repaired completion stage; no spares; two ECO rounds; SIGNOFF PASS; flat hold -2.7 ps at FF
+041,top,927296d,signoff,4.7,0.0,10.1,0,0,2206.2,15003,build B: hold repair on every root output but cmd_ready; SIGNOFF PASS with --record; flat setup +6.5 ps and hold +4.8 ps; station offset check fails

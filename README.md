@@ -4,52 +4,60 @@ Firth-TLBI is the translation-cache invalidation subsystem of one I/O quadrant o
 
 ![Routed top level](doc/images/tlbi_top_routed.png)
 
-Release 1.1 is commit aac39f0. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 038), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 29 steps with every project check, and wrote the hand-off folder. Its outline is 350.37 x 314.47 um (110,180 um2, 1.11:1), against 350.37 x 333.37 um (116,802 um2) in release 1.0. The slice's views are those of release 1.0 bit for bit, and every pin keeps its edge, order and x position, so a chip plan that placed release 1.0 moves only the north edge. `signoff/pending` is empty. The picture is the routed top of run 038.
+Release 1.1 is commit aac39f0. `make signoff SIGNOFF_FLAGS=--release`, run once from a fresh clone of that commit with an empty build folder (run 038), built every level to GDS, gave SIGNOFF PASS at every level under the release bars, passed all 29 steps with every project check, and wrote the hand-off folder. Its outline is 350.37 x 314.47 um (110,180 um2, 1.11:1), against 350.37 x 333.37 um (116,802 um2) in release 1.0. The slice's views are those of release 1.0 bit for bit, and every pin keeps its edge, order and x position, so a chip plan that placed release 1.0 moves only the north edge. The working build after it (run 041, below) repairs three port faults and the partitions' output hold budget, and gives SIGNOFF PASS at every level and flat timing met, but it has not had a release run, and `signoff/pending` lists the station offset check of flat timing, which it misses. The picture is the routed top of run 041.
 
 ## Targets and results
 
-Every figure is from the release run of release 1.1, run 038 (commit aac39f0), unless its row names another source.
+Every figure is from run 041, the working build of the port repairs (the steps of `make signoff` on commit 927296d and its build), unless its row names another source. Release 1.1's figures are in its own section below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +10.0 ps, root +195.0 ps, top +7.05 ps | sign-off |
-| hold at SS and FF, routed and extracted | slack at least 0 | slice +4.8 ps, root +7.1 ps, top +8.57 ps at FF | sign-off |
-| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +10.0 ps at SS, hold +1.3 ps at FF in `func`; `shift` passes (hold +1.3 ps at FF) | `make flat-timing` |
-| flat timing at TT, setup and hold | slack at least 0 | +173.5 ps, +14.1 ps | `make flat-timing-tt` |
+| setup at SS with 5% OCV, routed and extracted | 1.0 GHz, slack at least 0 | slice +6.5 ps, root +196.0 ps, top +4.7 ps | sign-off |
+| hold at SS and FF, routed and extracted | slack at least 0 | slice +10.2 ps, root +7.3 ps, top +10.1 ps at FF | sign-off |
+| flat timing of the subsystem, SS and FF, both modes | slack at least 0 | setup +6.5 ps at SS, hold +4.8 ps at FF in `func`; `shift` hold +6.6 ps at FF; the station offset check fails (`signoff/pending`) | `make flat-timing` |
+| flat timing at TT, setup and hold | slack at least 0 | +162.0 ps, +12.0 ps | `make flat-timing-tt` |
 | hit latency, pin to pin | at most 7 cycles | 7 | bench `test=workload` in sign-off |
 | lookup rate, no walk | at least 100 per 100 cycles | 100 | bench `test=workload` in sign-off |
 | lookup rate during a walk | at least 50 per 100 cycles | 50 | bench `test=workload` in sign-off |
 | full scan added to a SYNC | at most 520 cycles | 511 | bench `test=workload` in sign-off |
-| cells, slice (plan 22,000) | at most 66,000 on the limits' 44,000 | 24,084 at synthesis, 25,792 routed | sign-off |
-| cells, root (plan 19,000) | at most 57,000 on the limits' 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,648 routed | sign-off |
-| cells, top's own (plan 12,000) | at most 36,000 on the limits' 24,000 | 12,018 at synthesis, 15,531 routed | sign-off |
+| cells, slice (plan 22,000) | at most 66,000 on the limits' 44,000 | 24,943 at synthesis, 26,611 routed | sign-off |
+| cells, root (plan 19,000) | at most 57,000 on the limits' 38,000 | 13,266 at synthesis with `QUEUE_DEPTH` 12, 16,681 routed | sign-off |
+| cells, top's own (plan 12,000) | at most 36,000 on the limits' 24,000 | 12,007 at synthesis, 15,003 routed | sign-off |
 | `QUEUE_DEPTH` | 4 to 12, nearest 19,000 root cells | 12 | run 002 |
 | outline | near square, 1:1 to 1.25:1; at most 117,000 um2, and the project's goal of at most 110,500 um2 | 350.37 x 314.47 um, 110,180 um2, 1.11:1 | sign-off goals |
-| partition utilization | 54% at the start | slice 53.9%, root 53.5% at the floorplan; 55.7% and 59.8% routed | `make check-targets-slice`, `-root` |
+| partition utilization | 54% at the start | slice 54.3%, root 53.5% at the floorplan; 56.0% and 59.8% routed | `make check-targets-slice`, `-root` |
 | channels between partitions | at most 12 um | 6.0 um between slices, 11.8 um from the root to slices 1 and 2 (spine 54.0 um, reported apart) | `make check-targets-top` |
 | M7 tracks kept free | at least a third | 34.2% free | `make check-targets-top` |
-| SLVT share | at most 32% at each level | slice 23.8%, root 13.7%, top 0% | `make check-targets-*` |
-| static IR, partitions | 0.5% | slice 0.24%, root 0.34% | sign-off |
+| SLVT share | at most 32% at each level | slice 18.3%, root 13.7%, top 0% | `make check-targets-*` |
+| static IR, partitions | 0.5% | slice 0.26%, root 0.34% | sign-off |
 | static IR, top | 1.5% | VDD 1.40%, VSS 1.24%, VDDA 0.99%, VSSA 0.74% | sign-off |
-| static IR, summed | 2% | 1.63% with a slice, 1.73% with the root | `make ir-split` |
+| static IR, summed | 2% | 1.66% with a slice, 1.74% with the root | `make ir-split` |
 | DRC and LVS | no class beyond a stock block's | slice, root and top pass (DRC on sampled windows, LVS traced to the cells' pins) | sign-off |
-| mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | slice 30 of 30 and 20 of 20, root 29 and 19 with the subsystem testbench (30 and 20 with its own bench in CI), top 29 and 20 | sign-off |
+| mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | slice 30 of 30 and 20 of 20, root 29 and 19 with the subsystem testbench (30 and 20 with its own bench), top 28 and 20 | sign-off |
 | coverage | 90% lines and branches | slice 99.3% and 99.1%, root 100% and 100%, top 99.7% and 99.2% | sign-off |
 
 Figures that rest on the SRAM and register-file views are estimates, because those views are typical only (they carry a 10% derate). Top-level timing uses partition timing views, which leave out paths inside the partitions, so the flat timing script (`make flat-timing`) times the whole subsystem from every level's netlist and parasitics.
 
-## Release 1.2, in progress
+## Port repairs after release 1.1
 
-Release 1.2 adds spare cells to every level, so that a later functional fix can be made in metal only, and keeps the RTL, the synthesized netlists, the pins and the outline of release 1.1. It is not released yet: no release run has been made. The specification's section "Spare cells" gives the clusters, their names, counts and cost, and run 039 (`runs/039-spare-cells.rst`) records the first builds.
+Three faults at the subsystem's ports and a missing hold budget on the partition outputs were repaired after release 1.1, and every level was laid out again once for all four (run 041, commits 7322b3b to 927296d). None of the faults left a stale translation.
 
-| level | state on the working build (run 039) | verdict |
+- SYNC completions left the pins in consecutive cycles when `cmd_done_ready` had held two of them back. The top's completion stage now loads its output register only while it is empty, so completions leave at most one every second cycle, as the interface requires. The command stage is the only other stage between the root and the pins, and it carries commands into the root, so it keeps its full rate.
+- A lookup taken at the end of a response stall could take 8 or 9 cycles where the interface allows 7 and 8. A response now frees its place in the slice's lookup count in the cycle the port takes it, and a lookup is granted the arrays only while fewer than four are past them, as the pipeline model's decision 4 says. The response buffer is the output register and three skid entries. The SYNC acknowledgement still counts each response a cycle after it leaves, as before.
+- A walk cleared a way whose old tag matched even when the way was invalid, and so took the valid bit of a fill written into that way in the walk's data cycle. The clear is now qualified with the way's valid bit, in the array update and in the fill's read-ahead of its set.
+- Every output of both partitions now holds its value 30 ps past the partition's mean clock arrival (a minimum output delay of -30 ps in both modes, and `output_ns` of -0.03 in the sign-off configurations), because a top register that captures it may be clocked up to 30 ps after that mean. Flat timing checks that offset (`station_offset`) in every run, and this build misses it, as below.
+
+The testbench has a case for each fault, each of which fails on the RTL before the repair, and a monitor of the completion spacing in every run. The held-responses case now expects the four hits that decision 4 lets read before the clear, and a miss for a fifth lookup.
+
+The build of record places no spare cells. The top did not close with them (run 039), so `SPARE_CELLS` is 0 in `flow/common/common.mk`, and the spare clusters, their target checks and cases, and the metal-only change flow with its drill (`flow/change.mk`, `flow/common/metal_eco.tcl`, `eco/`, `signoff/drill/`) stay in the tree outside `make signoff` and CI. They run at commit 7b99beb, whose build places the clusters (runs 039 and 040).
+
+| level | state on run 041's build | verdict |
 |---|---|---|
-| `tlbi_slice` | 39 clusters, three ECO rounds routed in sessions of their own | SIGNOFF PASS, recorded: setup +15.4 ps, hold +10.0 ps |
-| `tlbi_root` | 23 clusters, leaf buffers moved to their registers, router-marker repair stage | SIGNOFF PASS, recorded: setup +189.9 ps, hold +1.1 ps |
-| `tlbi_top` | 46 clusters without clock gates, routed, two ECO rounds; port registers 29.9 ps from their mean at SS on the flow's extraction | not signed off: setup -258.8 ps at SS after the second ECO round, on fill station nets that the rounds' reroutes drew long |
+| `tlbi_slice` | repaired RTL, outputs held 30 ps past the mean, three ECO rounds | SIGNOFF PASS, recorded: setup +6.5 ps, hold +10.2 ps |
+| `tlbi_root` | outputs held 30 ps past the mean, router-marker repair stage | SIGNOFF PASS, recorded: setup +196.0 ps, hold +7.3 ps |
+| `tlbi_top` | repaired completion stage, hold repair on every root output but `cmd_ready`, two ECO rounds; `clk` port registers 40.5 ps from their mean at SS (release 1.1: 48.7) | SIGNOFF PASS with 7 of 7 goals, recorded: setup +4.7 ps, hold +10.1 ps |
 
-The top of the working build does not close. Its base route had -21.3 ps of setup at SS, and each ECO round's reroute left nets of the fill stations of slices 1 and 2 far longer (up to 709.5 ps of wire delay). Holding the unchanged cells while the round legalizes stopped in placement (DPL-0036). The top also gets one cluster under each slice's lookup pins now, and a build with them stopped at global routing on congestion in the gap above the slices, which holds 20 of the top's clusters. Every chain check, target check and scan shift passed on the partitions, and the top's target check, scan shift and pin order passed on its first ECO round. The change flow for a metal-only fix and its drill are described in `eco/README.rst`. Until release 1.2 is signed off, release 1.1 below is the release.
-
+Every step of `make signoff` passed but the two flat timing steps, whose runs meet setup and hold in both modes at SS and FF and in the functional mode at TT, and fail only on the station offset check. The top's registers that capture the root's outputs stand up to 82.9 ps after the root's mean clock arrival at FF, because the root's registers are clocked about 40 ps before the top's, and the slices' stations up to 31.6 ps at FF and 60.9 ps at SS, against the 30 ps that the output budgets assume. `signoff/pending` lists it. The flat hold margins on those paths come from the top's own hold repair, which takes each root output's spread at FF as a minimum delay. The scan shift, target checks, pin order, IR split, model compare with release 1.1's guard bands and the hand-off against release 1.1's pins and outline pass. The three build steps were run by hand just before the other steps, and no run started from a fresh clone, so this build is not released.
 
 ## Release 1.1
 
@@ -98,8 +106,8 @@ make handoff
 - The subsystem testbench leaves two root mutants alive, because the subsystem's ports cannot see them: `decode_walk` stuck at 1 only changes fields of SYNC and invalidate-all messages that the slices never read, and the sender's `tree_valid` stuck at 1 is masked by the stations. The root's own bench (`tb/tlbi_root_tb.sv`, an extra bench of the root's sign-off configuration) catches both at the root's ports, so CI's mutant run catches 30 of 30 and 20 of 20. `signoff run --release` counts the subsystem testbench alone, which catches 29 of 30 and 19 of 20.
 - The top's surviving mutant (the SYNC tracker's `pending` stuck at 1) is shown to change no port behaviour by proofs, not by a test, so the sign-off command still counts it as a survivor. `make proof-sync-tracker` proves by k-induction on the root that it is equivalent if each slice acknowledges a SYNC at most once, counted at the root's ports. `make proof-slice-sync-ack` proves that rule on the slice at its own ports, and on the top it proves that the tree stations carry the rule to the root's ports in exactly the form that the root proof assumes. The slice proof assumes that the root sends a slice a message only against a free credit. `make proof-root-credit` proves that bound at the root's ports for every slice, assuming only that a slice returns no credit it does not owe, which the slice proof asserts, and proves on the top that the stations carry the bound to each slice's own ports. Every step of both rules across the stations is therefore proved. What still rests on paper is the joining of the five proofs, each of which assumes what another proves. That joining is an argument, given in the specification under "Credit proof", and no tool checks it. The two root proofs also assume their rules in every cycle, while the top's tasks prove them only from the first reset, so nothing proves the rules in the cycles before that reset. `make proof-slice-sync-ack` came after commit 20ee9b9, and its task on the top's acknowledgements, the slice's credit assertion and `make proof-root-credit` came after the release commit 11724bb. Both targets are run by hand, and neither is a step of `make signoff`.
 - Two protections in the crossings, the extra stage behind each receiver's toggle and behind the status acknowledgement, only matter when a synchronizer resolves a cycle late. `make test-sync-late` shows both with a synchronizer model that resolves late at random, but the acknowledgement stage fails without it only with `hclk` slowed to 1.5 ns, which stands in for the skew that the crossing bounds allow. The model is still zero-delay logic, not metastability.
-- The slice's worst setup path (+10.0 ps at SS) is also the subsystem's in flat timing. Flat hold at FF is +1.3 ps, on the root's SYNC completion into the top's done station, and the root's own hold is +7.1 ps. These margins rest on typical-only SRAM and register-file views.
-- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's own `clk` registers spread over 61.8 ps at SS, and its port registers stand up to 48.7 ps from their mean (`u_cmd_station/out_data[42]`), against 50 ps allowed and 14.7 ps in release 1.0.
+- The slice's worst setup path (+6.5 ps at SS, run 041) is also the subsystem's in flat timing. Flat hold at FF is +4.8 ps, on `lookup2_resp_ready` into slice 2's response register, and the root's own hold is +7.3 ps. These margins rest on typical-only SRAM and register-file views.
+- The slice's port registers stand up to 30.3 ps from the mean at FF on the flow's extraction (run 026), at the 30 ps limit of the clock check, which sign-off passed against its own 50 ps bar. The top's port registers stand up to 40.5 ps from their mean at SS in run 041 (`u_cmd_station/out_data[34]`), against 50 ps allowed, 48.7 ps in release 1.1 and 14.7 ps in release 1.0.
 - DRC runs on the windows that the command samples (231 of the top's 1,152), and LVS traces metal and vias to the cells' pins, since the kit has no LVS deck.
 - The top's timing model is optimistic against flat timing, by up to 46 ps in input setup at SS, 21 ps in input hold and 36 ps in output hold at FF, and at TT by up to 36 ps, 28 ps and 47 ps (run 038), because `write_timing_model` leaves OCV out and writes the late path alone into each output arc. `doc/integration.rst` gives the chip a guard band for each port group and corner, which `make top-model-compare` checks against flat timing. The bands were last fitted on the build of run 036, and a rebuilt top with another placement can need a few ps more.
 - The three SPEF files of each level are the same, because the kit has one set of extraction rules, so the FF and TT figures differ from SS only in the cells' delays.
@@ -107,8 +115,10 @@ make handoff
 - The scan shift simulation has no cell delays, so it takes shift-mode hold from the sign-off run, and it does not cover capture.
 - The plan puts the stations of slices 1 and 2 in the spine above the sensor. Placement regions could not hold them there in this OpenROAD (run 033), so the placer puts them beside and under the root, with part of them in the spine.
 - Every ECO round, and the root's router-marker repair, starts a new route session when the router stops on a pin with no access point (DRT-1231), up to four sessions, and fails if the same instance stops it twice. In run 039 the slice's first round stopped once and the root's repair twice, each on a register that the round had not touched, and the next session routed clean.
-- In the working build of release 1.2 (run 039) the root's hold slack at FF is +1.1 ps (release 1.1: +7.1 ps), with no ECO round to repair it, and flat timing has not been run on it, because the top does not close yet.
-- The top's spare clusters number 46, and 50 with the south band's, against the plan's 29, because the top's logic lies in narrow bands and the 25 um reach sets the count.
+- In the spare-cell build of commit 7b99beb (runs 039 and 040) the top missed setup at SS by 258.8 ps after its second ECO round, and flat timing, run on that top with the base slice and with the drilled slice, missed hold at FF by 11.9 ps from `u_slice1/u_walker/tree_credit` to `g_tree[1].u_station/root_credit` in both modes. The root's hold at FF there was +1.1 ps.
+- In that build the top's spare clusters numbered 46, and 50 with the south band's, against the plan's 29, because the top's logic lies in narrow bands and the 25 um reach sets the count. The build of record places none.
+- A second top mutant survives since the port repairs: `request_issue` stuck at 0 in the slice's `held_next`. It only stops a SYNC from waiting for the lookup that reads the arrays in the SYNC's own cycle, which reads the valid bits after the last clear, and the interface does not make the SYNC wait for it, so no test written from the interface can catch it. The top's sign-off catches 28 of 30 mutants (limit 85%).
+- The pipeline model's decision 6 describes the slice's fill skid as one register, so that a slice takes at most one fill every second cycle, while the slice's fill buffer holds two fills. The model was not run again against the two-entry buffer.
 - The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
 
 ## Tools
@@ -146,10 +156,10 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make top-area` | the table of the top's area by floorplan region, measured on its final database |
 | `make handoff` | every level's hand-off views and the sensor's in `build/handoff`, with a manifest of sizes and digests and the views' digests; it fails on a missing or empty view and when any level's pins or outline differ from release 1.1's tables in `views/release_1.1`, and `make handoff-cases` gives it bad inputs |
 | `make release-reference` | a release's pin tables and view digests in `views/release_N`, written from its build folder (`RELEASE_BUILD=FOLDER`) |
-| `make slice-drill`, `make top-drill`, `make top-drill-slice` and their `-signoff` targets | the metal-only change flow's drill on a level's final database, in `build/drill`, and its sign-off with `signoff/drill` (`eco/README.rst`) |
+| `make slice-drill`, `make top-drill`, `make top-drill-slice` and their `-signoff` targets | the metal-only change flow's drill on a level's final database, in `build/drill`, and its sign-off with `signoff/drill` (`eco/README.rst`); it needs a build with spare cells (`SPARE_CELLS=1`), so it runs at commit 7b99beb and is outside `make signoff` and CI |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0, b897f7d, c70db9d and 4521d9e, the last six in 11, 15, 17, 14, 14 and 15 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0, b897f7d, c70db9d, 4521d9e and 0bf8a68, the last seven in 11, 15, 17, 14, 14, 15 and 13 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it. With `SPARE_CELLS` at 0, the floorplan cases skip their two spare cases.
 
 ## Documents
 
