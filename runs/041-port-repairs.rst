@@ -24,7 +24,7 @@ Each new testbench case fails on the RTL of commit 7322b3b~1 and passes on the r
      - 1,801 lookups with the port ready, longest 7 cycles; 39 taken in a stall's last cycle, longest 7
    * - hits back at 4 cycles after a response stall (``backpressure``)
      - pass (the old RTL drained the buffer too)
-     - pass; a scratch copy with a five-place count failed it (68 of 68 hits over 4 cycles)
+     - pass; an RTL copy with a five-place count failed it (68 of 68 hits over 4 cycles)
    * - fill into an invalid way that keeps a matching tag, swept over 24 cycles around the walk's read (``collisions``)
      - the fills sent 411 and 412 cycles after the walk command are counted as written and then miss
      - all 24 steps hit

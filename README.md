@@ -159,7 +159,7 @@ You need these installed tools: the `signoff` command (the project's sign-off), 
 | `make slice-drill`, `make top-drill`, `make top-drill-slice` and their `-signoff` targets | the metal-only change flow's drill on a level's final database, in `build/drill`, and its sign-off with `signoff/drill` (`eco/README.rst`); it needs a build with spare cells (`SPARE_CELLS=1`), so it runs at commit 7b99beb and is outside `make signoff` and CI |
 | `make ci` | what CI runs |
 
-The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0, b897f7d, c70db9d, 4521d9e and 0bf8a68, the last seven in 11, 15, 17, 14, 14, 15 and 13 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it. With `SPARE_CELLS` at 0, the floorplan cases skip their two spare cases.
+The test command is `.ci/run`, which runs `make -j4 ci` (9 to 17 minutes in a fresh clone on this machine's 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with its constraint, macro and supply checks and on through detailed placement for the floorplan check, `signoff run --early` on every level, the four-state check and the late-synchronizer runs. It also runs `make route-drc-cases`. It passed in fresh clones of commits 20ee9b9, a3df881, c8f7a7e, f0c6fdb, 3132ead, d3e5228, da5e0b5, aac39f0, b897f7d, c70db9d, 4521d9e, 0bf8a68 and 6b77f96, the last eight in 11, 15, 17, 14, 14, 15, 13 and 14 minutes with an empty HOME, the release commit aac39f0 while its release run ran beside it. With `SPARE_CELLS` at 0, the floorplan cases skip their two spare cases.
 
 ## Documents
 
