@@ -836,4 +836,6 @@ An input is driven by a station 50 um away or more, which delays its data by at 
 
 An output is captured by a station or register flop of the top that may be clocked up to 30 ps after the partition's mean arrival, and the top's side of that path has no clock to output of its own, so the 63 ps does not apply. Every output, the lookup ports included, therefore has a minimum delay of -30 ps in both modes, which means that it must hold its value 30 ps past the partition's mean clock arrival, plus the 8 ps hold uncertainty. The partition's flow repairs hold against these figures. The offset that the output budget assumes, a top register that captures a partition output clocked at most 30 ps after the mean clock arrival at that partition's registers, is held by flat timing, which reports the offset of every such register as ``station_offset`` in its log at each run and fails above 30 ps.
 
+The top's flow places these registers. Its tree balances the leaves of ``clk`` and each partition's branch against the mean of the top's registers on placement estimates, averaged over SS and FF. Routed, a few leaves come out late. Two clock rounds on the routed top (``flow/tlbi_top/clock_balance_eco.tcl``) measure every leaf on the routed extraction at SS and FF, and only reroute. A leaf later than 10 ps loses the delay cells just above it while it stays no more than 30 ps early, and a leaf still later than 20 ps hands its registers to the nearest leaves within 40 um that stand within 12 ps of the mean. The partitions' branches are left as the tree's finish built them. A later slice would take hold slack from its lookup inputs, which come from the subsystem's pins with little hold slack at FF and little setup slack at SS. A later root moves the mean clock arrival of all the subsystem's registers, from which flat timing counts the pins' budgets, and so takes setup slack from the lookup inputs at SS too. The branches are mostly wire and repeaters while the top's register tree carries delay cells, so the two scale differently between the corners, and the root stands early at FF and the slices at SS. Until the partitions' output budgets cover those offsets, flat timing's ``station_offset`` fails, and the README lists it.
+
 The scan enable is held constant by case analysis in both sign-off modes (0 in the functional mode, 1 in shift), so its budget binds nothing there. The flow leaves it free and gives it one 10 ns shift cycle, so that placement and hold repair also see the scan paths.

@@ -102,23 +102,27 @@ top-finish: top-route
 
 # Slew and timing ECO on the routed top, a flow variant of its own. The router's detours under the root left
 # two nets of the fill station 37 fF long behind BUFx2 drivers, at up to 351 ps of slew at SS against 320 ps,
-# where global routing had them within the 256 ps that the flow repairs to. Delay cells first bring the port
-# registers' leaves to the registers' mean on the routed extraction (flow/tlbi_top/clock_ports_eco.tcl).
+# where global routing had them within the 256 ps that the flow repairs to. $(4) adds settings to a round.
 top_eco_round = rm -rf $(TOP_BUILD)/results/asap7/tlbi_top/$(2) && mkdir -p $(TOP_BUILD)/results/asap7/tlbi_top/$(2) && \
   cp $(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_1_fill.odb $(TOP_BUILD)/results/asap7/tlbi_top/$(2)/5_route.odb && \
   cp $(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_1_fill.sdc $(TOP_BUILD)/results/asap7/tlbi_top/$(2)/5_route.sdc && \
   $(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-    ECO_SPEF=$(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 \
-    ECO_CLOCK_TCL=$(3) run && \
+    ECO_SPEF=$(TOP_BUILD)/results/asap7/tlbi_top/$(1)/6_final.spef ECO_SLEW_MARGIN=20 ECO_HOLD_SETUP_MARGIN=15 ECO_KEEP_PLACED=1 \
+    ECO_CLOCK_TCL=$(3) $(4) run && \
   $(call eco_route,$(top_orfs) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(2),$(TOP_BUILD)/results/asap7/tlbi_top/$(2)) && \
   $(top_orfs) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 
-# A second round repairs slew and timing on the first round's extraction. With spare cells, the first round's
-# reroute drew a station's net from the spine to the west corridor 70 fF long behind a BUFx2 (542 ps of slew,
-# setup -475.1 ps at SS), where the base route had left the top at -21.3 ps.
-.PHONY: top-eco top-eco2
-top-eco: top-finish
-	$(call top_eco_round,base,eco,$(CURDIR)/flow/tlbi_top/clock_ports_eco.tcl)
+# Two clock rounds first bring the late leaves of clk back to the registers' mean on the routed extraction
+# (flow/tlbi_top/clock_balance_eco.tcl) and only reroute; the second takes what the first one's reroute left.
+# Two rounds then repair slew and timing, each on the extraction of the round before. With spare cells, one
+# repair round's reroute drew a station's net from the spine to the west corridor 70 fF long behind a BUFx2
+# (542 ps of slew, setup -475.1 ps at SS), which the next round mended.
+.PHONY: top-clock top-eco top-eco2
+top-clock: top-finish
+	$(call top_eco_round,base,clock,$(CURDIR)/flow/tlbi_top/clock_balance_eco.tcl,ECO_CLOCK_ONLY=1)
+	$(call top_eco_round,clock,clock2,$(CURDIR)/flow/tlbi_top/clock_balance_eco.tcl,ECO_CLOCK_ONLY=1)
+top-eco: top-clock
+	$(call top_eco_round,clock2,eco,)
 top-eco2: top-eco
 	$(call top_eco_round,eco,eco2,)
 

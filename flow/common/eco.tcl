@@ -65,16 +65,41 @@ global_route -start_incremental
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
 }
-log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
-log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
-# The top keeps setup slack over its hold buffers, because sign-off read a path 6.5 ps worse than this
-# extraction, and a hold buffer on an AHB-Lite input had left it at +0.1 ps here
-set hold_options {}
-if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
-  set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
+# A round of clock edits alone (ECO_CLOCK_ONLY) leaves the repair to the next round, which times the edits
+# on their own routed extraction
+if {[info exists ::env(ECO_CLOCK_ONLY)] && $::env(ECO_CLOCK_ONLY) eq "1"} {
+  utl::info FLW 9602 "Clock edits alone: no repair in this round"
+} else {
+  log_cmd repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+  log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+  # The top keeps setup slack over its hold buffers, because sign-off read a path 6.5 ps worse than this
+  # extraction, and a hold buffer on an AHB-Lite input had left it at +0.1 ps here
+  set hold_options {}
+  if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
+    set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
+  }
+  log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_buffer_removal -verbose
 }
-log_cmd repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_buffer_removal -verbose
+# The cells that were there before and are unchanged stay where they are, so that only new and resized cells
+# move and no other net is routed again. Legalizing new cells beside the top's clock trunk once moved a leaf's
+# delay cell there by 0.3 um, and the rerouted cluster net made five leaves 15 to 20 ps later; a repair round
+# that moved registers in the north strip made its leaves up to 38 ps late at FF.
+# Only the top's rounds ask for it (ECO_KEEP_PLACED), since the partitions' builds of record were made without.
+set held {}
+if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_state $inst] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or whose cells moved or changed size
