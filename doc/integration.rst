@@ -302,12 +302,12 @@ AHB-Lite         inputs   173.9       209.6        +35.7        29.3       31.0 
 AHB-Lite         outputs  480.4       453.6        -26.8        80.2       113.9       +33.7
 ===============  =======  ==========  ===========  ===========  =========  ==========  ===========
 
-The model errs in the same directions at TT as at SS and FF. It is 27 to 36 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 28 ps optimistic at the inputs and 28 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029, 034 and 036, which ``flow/tlbi_top/model_margins.tcl`` also holds. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup 0 (28.3 ps) from 25 to 30 ps. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``.
+The model errs in the same directions at TT as at SS and FF. It is 27 to 36 ps optimistic in input setup and 16 to 36 ps pessimistic in output setup. In hold it is up to 28 ps optimistic at the inputs and 28 to 47 ps at the outputs, which is more than at FF, so the FF bands do not cover hold at TT. The TT model therefore has bands of its own, derived by the same rule from the builds of runs 028, 029, 034 and 036, which ``flow/tlbi_top/model_margins.tcl`` also holds. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup 0 (28.3 ps) from 25 to 30 ps, and run 042's build, whose top clock tree was rebalanced, that of the command link (25.8 ps) from 25 to 30 ps. Keep them when you time the chip at TT with ``tlbi_top_tt.lib``.
 
 ===============  ====================  ===================  ====================
 group            inputs, setup at TT   inputs, hold at TT   outputs, hold at TT
 ===============  ====================  ===================  ====================
-command link     40 ps                 25 ps                45 ps
+command link     40 ps                 30 ps                45 ps
 SYNC completion  40 ps                 30 ps                40 ps
 fill             45 ps                 30 ps                45 ps
 lookup 0         45 ps                 30 ps                55 ps

@@ -80,3 +80,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 041,root,0bf8a68,signoff,196.0,0.0,7.3,0,0,3592.9,16681,outputs held 30 ps past the mean; no spares; router-marker repair; SIGNOFF PASS with --record
 041,top,0bf8a68+,signoff,6.7,0.0,10.4,0,0,2198.8,,build A: repaired completion stage; no spares; two ECO rounds; SIGNOFF PASS; flat hold -2.7 ps at FF
 041,top,927296d,signoff,4.7,0.0,10.1,0,0,2206.2,15003,build B: hold repair on every root output but cmd_ready; SIGNOFF PASS with --record; flat setup +6.5 ps and hold +4.8 ps; station offset check fails
+042,slice,56729d5,signoff,6.5,0.0,10.2,0,0,3662.9,26611,run 041's layout signed off again with --record; SIGNOFF PASS; outputs hold 54.5 ps past the -30 ps budget at FF (diagnostic sta on sign-off's extraction)
+042,root,56729d5,signoff,196.0,0.0,7.3,0,0,3592.9,16681,run 041's layout signed off again with --record; SIGNOFF PASS; a trial with a -70 ps output budget failed sign-off's sdc check against the flow constraints' -30 ps
+042,top,56729d5,signoff,10.1,0.0,10.1,0,0,2199.2,14916,two clock rounds on run 041's routed base: 21 delay cells out of late leaves and one leaf merged; SIGNOFF PASS with --record; port registers 26.7 ps from the mean at SS; flat setup +6.5 ps and hold +4.9 ps; station offset still fails (root +63.9 ps at FF, slices +60.3 ps at SS)

@@ -67,17 +67,17 @@ tlbi_top,bench_lookup_fill_rate_pct,100
 tlbi_top,bench_lookup_rate_pct,100
 tlbi_top,bench_walk_lookup_rate_pct,50
 tlbi_top,bench_warm_lookup_fill_rate_pct,99.7
-tlbi_top,cell_area_um2,2206.16
+tlbi_top,cell_area_um2,2199.2
 tlbi_top,core_area_um2,108678
 tlbi_top,die_area_um2,110180
 tlbi_top,die_aspect_ratio,1.11415
 tlbi_top,excepted_endpoints,1058
 tlbi_top,exceptions,62
-tlbi_top,hold_slack_ns,0.01011
+tlbi_top,hold_slack_ns,0.010069
 tlbi_top,max_delays_ns,1
 tlbi_top,period_ns,1
-tlbi_top,power_mw,276.741
-tlbi_top,setup_slack_ns,0.004697
+tlbi_top,power_mw,276.699
+tlbi_top,setup_slack_ns,0.01009
 tlbi_top,synth_cells,12007
 tlbi_top,timed_endpoints,14386
-tlbi_top,wire_length_um,212141
+tlbi_top,wire_length_um,210707

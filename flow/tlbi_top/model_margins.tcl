@@ -20,9 +20,9 @@ set model_margin_ps {
 # The TT model is held to flat timing at TT too, although sign-off reads SS and FF alone. Its bands follow the
 # same rule on the builds of runs 028, 029, 034 and 036, where setup and hold are both taken at TT. Hold needs more
 # here than at FF. Run 036's build raised the input hold of the fill group (25.0 ps of optimism) and of lookup0
-# (28.3 ps) from 25 to 30.
+# (28.3 ps) from 25 to 30, and run 042's that of the command link (25.8 ps) from 25 to 30.
 set typical_margin_ps {
-  command_link     {inputs {setup 40 hold 25} outputs {setup 0 hold 45}}
+  command_link     {inputs {setup 40 hold 30} outputs {setup 0 hold 45}}
   sync_completion  {inputs {setup 40 hold 30} outputs {setup 0 hold 40}}
   fill             {inputs {setup 45 hold 30} outputs {setup 0 hold 45}}
   lookup0          {inputs {setup 45 hold 30} outputs {setup 0 hold 55}}
