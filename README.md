@@ -138,7 +138,7 @@ make handoff
 - In the spare-cell build of commit 7b99beb (runs 039 and 040) the top missed setup at SS by 258.8 ps after its second ECO round, and flat timing, run on that top with the base slice and with the drilled slice, missed hold at FF by 11.9 ps from `u_slice1/u_walker/tree_credit` to `g_tree[1].u_station/root_credit` in both modes. The root's hold at FF there was +1.1 ps.
 - In that build the top's spare clusters numbered 46, and 50 with the south band's, against the plan's 29, because the top's logic lies in narrow bands and the 25 um reach sets the count. The build of record places none.
 - A second top mutant survives since the port repairs: `request_issue` stuck at 0 in the slice's `held_next`. It only stops a SYNC from waiting for the lookup that reads the arrays in the SYNC's own cycle, which reads the valid bits after the last clear, and the interface does not make the SYNC wait for it, so no test written from the interface can catch it. The top's sign-off catches 28 of 30 mutants (limit 85%).
-- Flat timing counts the subsystem's pin budgets from the register nearest the mean clock arrival of every register it times, the partitions' 22,000 included, while the top's sign-off and `doc/integration.rst` count them from the top's own registers. A partition clocked later therefore moves flat timing's reference for every pin: in run 042's trial with the root's branch padded, the reference moved by about 20 ps at SS.
+- Flat timing counts the subsystem's pin budgets from the register nearest the mean clock arrival of every register it times, the partitions' 22,000 included, while the top's sign-off counts them from the top's own registers and `doc/integration.rst` from its port registers. A partition clocked later therefore moves flat timing's reference for every pin: in run 042's trial with the root's branch padded, the reference moved by about 20 ps at SS.
 - Flat timing's station offset check fails on run 042's build (see above and `signoff/pending`).
 - The pipeline model's decision 6 describes the slice's fill skid as one register, so that a slice takes at most one fill every second cycle, while the slice's fill buffer holds two fills. The model was not run again against the two-entry buffer.
 - The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
