@@ -6,9 +6,9 @@ The invalidation protocol is checked in two Murphi models before the walker, the
 Running the models
 ------------------
 
-You run both models with ``make model``, which calls ``make -C formal`` and needs rumur from the Debian package of that name. Rumur writes a C verifier for each run into ``build/model/``, which is compiled with ``cc -O2 -mcx16`` and run with two threads. Each run prints its result, its state count and its time, and it fails when it finds an error or when it has no result after 300 s. The full log of a run is ``build/model/RUN.log``.
+You run both models with ``make model``, which calls ``make -C formal`` and needs rumur from the Debian package of that name. Rumur writes a C verifier for each run into ``build/model/``, which is compiled with ``cc -O2 -mcx16`` and run with four threads. Each run prints its result, its state count and its time, and it fails when it finds an error or when it has no result after 300 s. The full log of a run is ``build/model/RUN.log``.
 
-``make -C formal faults`` runs the models again with each known fault switched on (the ``FAULT_`` constants at the top of each model) and fails unless every fault is reported for the expected reason. It takes about 11 minutes.
+``make -C formal faults`` runs the models again with each known fault switched on (the ``FAULT_`` constants at the top of each model) and fails unless every fault is reported for the expected reason. It takes about 12 minutes. The liveness run of the drain-count fault has a 1-entry response buffer, because rumur reports a liveness failure only after the whole search, and at the data run's size that takes longer than the time limit.
 
 Every run sets its sizes by rewriting constants at the top of the model, so you can repeat a run at other sizes by editing the settings in ``formal/Makefile``.
 
@@ -20,7 +20,7 @@ Message model
 * The command engine sends invalidations and SYNCs. It changes the page table entry before it sends an invalidation.
 * The root puts each command into every slice's queue when all of them have room, sends one message at a time to a slice that has a credit, and keeps the outstanding SYNCs in order, each with one acknowledge bit per slice.
 * A tree station carries one message to each slice. The message FIFO of each slice is as deep as its credits, and a credit returns when the walker takes a message.
-* Slice 0 has the data path of one set of two ways and one page: the generation, lookups that hit or miss, the response held by the port, the table walker and the fill skid register with its array-write cycle, the discard count, the fill hold and the discard window after ``rst_n``.
+* Slice 0 has the data path of one set of two ways and one page: the generation, lookups that hit or miss, the response held by the port, the table walker and a fill buffer of one entry with its array-write cycle, the discard count, the fill hold and the discard window after ``rst_n``.
 * ``rst_n`` empties root, stations and slices in one step. A walk in the table walker survives it.
 
 Two runs cover the model.
@@ -65,7 +65,8 @@ Pipeline model
 * One set has two ways, each with a valid bit, a tag and a value, and a pseudo-LRU bit that points at the next victim.
 * A lookup spends one cycle in the request register, from which the arrays are read, one in the tag compare and one in the way select, and then waits in the response buffer. It hits in four cycles.
 * The walker reads our set alone or another set first and then ours, and it clears the matching valid bits in the cycle the tag data arrives. Invalidate-all clears every valid bit in the cycle the walker takes it.
-* A fill waits in the skid register for its array-write cycle, in which it is checked against the generation including a message taken in that cycle. A clear wins over a set on the same valid bit.
+* A fill waits in the fill buffer, a head entry and a skid entry behind it. ``fill_ready`` is registered and stays high while one more fill fits, counting a fill that may arrive in the same cycle, so fills can arrive in two consecutive cycles. The head entry asks for the arrays. A fill that arrives in cycle t can be written in cycle t + 2 at the earliest, and a fill in the skid entry in the cycle after the fill ahead of it is written.
+* In its array-write cycle a fill is checked against the generation including a message taken in that cycle. Its victim comes from its set's valid and pseudo-LRU bits, read a cycle ahead with that cycle's updates applied. A clear wins over a set on the same valid bit.
 * The SYNC acknowledge waits until the lookups that had been granted the arrays when the walker took the SYNC have left the port.
 
 The model follows either the tracked value (data) or one witness lookup (order and latency), so it has two runs.
@@ -85,7 +86,7 @@ The model follows either the tracked value (data) or one witness lookup (order a
      - tracked value
    * - ``slice_latency``
      - 1
-     - 2, 4
+     - 1, 4
      - none
      - witness lookup
 
@@ -94,13 +95,14 @@ The properties are:
 * No stale value is valid after its SYNC is acknowledged, and no stale hit is on its way to the port.
 * The witness lookup is in the pipeline exactly once until its response leaves, and no younger response overtakes it.
 * With the response port ready from the cycle of its request on, the witness's response leaves at least 4 and at most 7 cycles after the request.
+* A fill that ``fill_ready`` lets in always finds an entry of the fill buffer free.
 * A walk is never denied a read two cycles running, a fill waits for at most one lookup cycle, and with the port ready in the previous cycle a waiting lookup never stands idle in front of free arrays.
 * Rumur's deadlock check, and a liveness property that every state drains to quiescence once every input but the response port stops.
 
 Results
 -------
 
-These are the figures of one ``make model`` run with two threads. Most of each time goes into the liveness check that follows the search.
+These are the figures of one ``make model`` run with four threads (run 043), while ``make -C formal faults`` ran beside it. Most of each time goes into the liveness check that follows the search, which runs on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -111,22 +113,22 @@ These are the figures of one ``make model`` run with two threads. Most of each t
      - result
    * - ``messages_order``
      - 346,240
-     - 14 s
+     - 7 s
      - no error
    * - ``messages_data``
      - 4,014,122
-     - 187 s
+     - 97 s
      - no error
    * - ``slice_data``
-     - 330,248
-     - 91 s
+     - 1,396,378
+     - 217 s
      - no error
    * - ``slice_latency``
-     - 939,816
-     - 221 s
+     - 1,052,882
+     - 119 s
      - no error
 
-The whole ``make model`` took 9 minutes, including the C compiles.
+The whole ``make model`` took 7.6 minutes, including the C compiles.
 
 Decisions
 ---------
@@ -138,7 +140,7 @@ The interface and the architecture leave these choices open. The models check th
 #. A lookup samples the valid bits in the cycle its tag data arrives, as the walker does, and a miss returns the generation at the end of that cycle, counting a message that the walker takes in it.
 #. The response buffer holds 4 responses. A lookup is granted the arrays only while fewer than 4 lookups are in the tag compare and way select stages and in the buffer, so a stalled port never overflows the buffer and a ready port sees one lookup per cycle.
 #. ``lookup_req_ready`` is high in a cycle only if the request register is empty or its lookup is granted in that cycle. The register holds the value computed from the next state of the arbiter.
-#. ``fill_ready`` is high while the skid register is empty, so a slice takes at most one fill every second cycle.
+#. The slice's fill buffer holds two fills, and ``fill_ready`` is high while one more fits, counting a fill that may arrive in the same cycle, so a slice can take fills in two consecutive cycles.
 #. The pseudo-LRU bit points away from the way last written or hit, and a fill's update wins over a hit's in the same cycle. The victim is the first invalid way, else the way the bit points at.
 #. The walk clears a way whose valid bit is set and whose tag matches in the data cycle.
 #. Consecutive generation discards are counted. A discard inside the window after ``rst_n`` leaves the count alone, and so does a discard during a hold. The count restarts when a hold begins.
@@ -163,7 +165,7 @@ The finished models report no error. These are the counterexamples found on the 
      - The first pipeline model never recorded the last grant, so fills always won, and a lookup took 8 cycles behind a fill, a walk and another fill.
      - Corrected in the model.
    * - R1, fill checked before the invalidation
-     - A miss returns generation 0 and its walk reads the old entry. An invalidation and a SYNC are sent. The fill enters the skid register and passes a check made there. The walker takes the invalidation and clears nothing, the SYNC completes, and then the fill is written.
+     - A miss returns generation 0 and its walk reads the old entry. An invalidation and a SYNC are sent. The fill enters the fill buffer and passes a check made there. The walker takes the invalidation and clears nothing, the SYNC completes, and then the fill is written.
      - The check in the array-write cycle (``FAULT_EARLY_FILL_CHECK`` in both models).
    * - R2, generation wrap
      - A miss returns generation 0 and its walk reads the old entry. An invalidation, a SYNC and a second invalidation are sent. The SYNC completes, the second invalidation brings the 1-bit generation back to 0, and the fill is written.
@@ -188,7 +190,7 @@ The finished models report no error. These are the counterexamples found on the 
      - The tracker counts an acknowledge for the oldest SYNC that lacks it (``FAULT_ACK_TO_NEWEST``).
    * - clear loses to set, with the registered generation
      - A fill of the old value arrives in the cycle the invalidate-all is sent. Next cycle the walker takes the invalidate-all and the fill is written. The check against the registered generation passes, the set wins over the clear, and the SYNC is acknowledged with the entry valid.
-     - Either rule alone prevents it. With only the registered generation (``rule_registered_gen_only``) or only the set winning (``rule_set_wins_only``) the model passes, with 335,856 and 330,416 states. Both rules stay in the design.
+     - Either rule alone prevents it. With only the registered generation (``rule_registered_gen_only``) or only the set winning (``rule_set_wins_only``) the model passes, with 1,405,714 and 1,410,538 states. Both rules stay in the design.
    * - acknowledge ignores the pipeline
      - A fill of the old value is written, and a lookup is granted the arrays in the cycle the walker takes the invalidation. The lookup's compare sees the entry valid. In the walk's data cycle the walker takes the SYNC and counts only the empty response buffer, so it acknowledges while the stale hit is still in the way select stage.
      - The acknowledge counts the array read and way select stages too (``FAULT_ACK_SKIPS_PIPELINE``).
@@ -201,6 +203,9 @@ The finished models report no error. These are the counterexamples found on the 
    * - R7, two lookups waiting
      - With a second request register, a lookup waits behind another one, a walk read, a fill and a second walk read, and takes 8 cycles.
      - ``lookup_req_ready`` lets at most one lookup wait (``FAULT_SECOND_WAITING``).
+   * - ``fill_ready`` ignores the arriving fill
+     - A fill enters the empty head entry, and in the next cycle a second one enters the skid entry while ``fill_ready`` stays high. In the next cycle the head is written, the second fill moves up, a third enters the skid entry and a lookup is accepted. The lookup then has the arrays, because a fill had the last cycle, and a fourth fill arrives with both entries full.
+     - ``fill_ready`` counts a fill that may arrive in its own cycle (``FAULT_READY_IGNORES_ARRIVAL``).
 
 Testbench cases
 ---------------
@@ -238,6 +243,8 @@ Each counterexample is a case of the top-level testbench.
      - With port 0 at full load and ready, send a SYNC, stop lookups in the next cycle, and check that ``cmd_done_valid`` rises.
    * - fill wait and R7
      - Run a full-range walk with port 0 at full load and a fill for slice 0 every 20 cycles. Every hit takes at most 7 cycles, and every fill sent during the walk is counted in ``SLICE0_FILLS`` before the walk ends.
+   * - ``fill_ready`` and the arriving fill
+     - The ``fill_stall`` run: ten fills back to back to each slice during a full walk at full lookup load, after which every fill must hit on its own slice. A copy of the RTL with the fault's ready rule fails it, with two fills lost.
 
 What the models leave out
 -------------------------
@@ -246,10 +253,11 @@ The runs are cut to finish within five minutes each, so they leave out the follo
 
 * Addresses. Both models have one set, and the message model and both pipeline runs have one page, so every valid entry matches every walk. The VMID, ASID and range compares and the range conversion are not modelled, and only over-invalidation can come from them.
 * Sizes. Queues and credits are 2 (8 in the design), the generation has 1 bit (16), and at most 2 SYNCs are outstanding. The fill age limit is modelled as the largest safe age for that width. A walker never takes an invalidation that would bring a fill's generation round again, where the design has 32,768 cycles for at most 32,768 messages against 65,536 values.
-* The command buffer, the decoder and the top's fill station are not modelled. Commands enter the queues directly, and a fill goes from the table walker straight into the skid register.
+* The command buffer, the decoder and the top's fill station are not modelled. Commands enter the queues directly, and a fill goes from the table walker straight into the slice's fill buffer. That buffer holds one fill in the message model and two, as in the design, in the pipeline model.
 * In the data run of the message model only slice 0 has a data path and the other slices acknowledge SYNCs at any time after they are sent. The order run has no data path. A slow slice can only delay a SYNC, so it cannot turn a safe run into an unsafe one.
 * The table walker runs one walk at a time for slice 0. In the pipeline model it reads the table when its fill arrives, and a fill may carry any page and any recent generation.
-* The pipeline data run has a 1-entry message FIFO and a 2-entry response buffer. The latency run has no generation and no data, and it sends only walks.
+* Both pipeline runs have a 1-entry message FIFO, and the data run a 2-entry response buffer. A message can enter the FIFO in the cycle after the walker takes the one before it, so the walker can still take a message in the data cycle of the last read before it, and walks can hold every second array cycle. The latency run has no generation and no data, and it sends only walks.
+* The pipeline model's arbiter alternates fills with lookups that are granted the arrays, and its ``lookup_req_ready`` is high whenever the request register is empty or granted. The RTL's arbiter also gives a cycle to a lookup that may arrive while ``lookup_req_ready`` is high, and it forgets the last fill after a cycle with neither a walk nor a fill. Its registered ``lookup_req_ready`` can be low for a cycle with the register empty. The RTL can therefore hold a fill back for a cycle in which no lookup comes, and, after a cycle with neither a walk nor a fill, write a fill ahead of a waiting lookup that the model lets go first. The model does not have these schedules.
 * The pipeline model has no ``rst_n``, no fill hold and no other slice. The message model has no time, so the hold timeout and the end of the discard window can come at any step, and the window ends only once no fill from the table walker is in flight.
 * ``hresetn``, ``ref_rst_n``, the registers and the sensor are not modelled.
 * Liveness is the reachability of quiescence. A run in which the port never takes a response or the timeout never comes is not an error.

@@ -3,14 +3,14 @@
 BUILD := $(abspath $(CURDIR)/../build/model)
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 2
+THREADS ?= 4
 TIME_LIMIT ?= 300
 
 # Sizes of each run, written over the constants at the top of its model
 messages_order := SLICE_COUNT=3 MESSAGE_SLICES=3 DATA_PATH=false
 messages_data := SLICE_COUNT=2 MESSAGE_SLICES=1 DATA_PATH=true
 slice_data := PAGE_COUNT=1 FIFO_DEPTH=1 RESPONSE_DEPTH=2 CHECK_DATA=true CHECK_LATENCY=false
-slice_latency := PAGE_COUNT=1 GEN_MODULUS=1 CHECK_DATA=false CHECK_LATENCY=true
+slice_latency := PAGE_COUNT=1 FIFO_DEPTH=1 GEN_MODULUS=1 CHECK_DATA=false CHECK_LATENCY=true
 
 RUNS := messages_order messages_data slice_data slice_latency
 
@@ -76,9 +76,10 @@ faults: | $(BUILD)
 	@$(call check,rule_set_wins_only,slice_pipeline,pass,,$(slice_data) FAULT_SET_WINS=true)
 	@$(call check,fault_ack_skips_pipeline,slice_pipeline,no stale hit is on its way,,$(slice_data) FAULT_ACK_SKIPS_PIPELINE=true)
 	@$(call check,fault_drain_miscount,slice_pipeline,deadlock,,$(slice_data) FAULT_DRAIN_MISCOUNT=true)
-	@$(call check,fault_drain_liveness,slice_pipeline,liveness property,--deadlock-detection off,$(slice_data) FAULT_DRAIN_MISCOUNT=true)
+	@$(call check,fault_drain_liveness,slice_pipeline,liveness property,--deadlock-detection off,$(slice_data) RESPONSE_DEPTH=1 FAULT_DRAIN_MISCOUNT=true)
 	@$(call check,fault_lookup_priority,slice_pipeline,fill waited more than one lookup cycle,,$(slice_latency) FAULT_LOOKUP_PRIORITY=true)
 	@$(call check,fault_second_waiting,slice_pipeline,lookup latency above the limit,,$(slice_latency) FAULT_SECOND_WAITING=true)
+	@$(call check,fault_ready_ignores_arrival,slice_pipeline,fill buffer overflow,,$(slice_data) FAULT_READY_IGNORES_ARRIVAL=true)
 
 $(BUILD):
 	mkdir -p $@

@@ -23,6 +23,7 @@ const
   FAULT_LOOKUP_PRIORITY: false;
   FAULT_SECOND_WAITING: false;
   FAULT_DRAIN_MISCOUNT: false;
+  FAULT_READY_IGNORES_ARRIVAL: false;
 
 type
   page_t: 0 .. PAGE_COUNT - 1;
@@ -96,8 +97,16 @@ var
   gen: gen_t;
   sync_pending: 0 .. SYNC_LIMIT;
 
-  -- Fill skid register
+  -- Fill buffer: the head entry, which asks for the arrays, the skid entry behind it, the
+  -- registered fill_ready and the head's registered request to the arbiter
+  head: fill_t;
   skid: fill_t;
+  fill_ready: boolean;
+  fill_request: boolean;
+
+  -- The head's set read a cycle ahead of its write, with that cycle's updates applied
+  ahead_valid: array [way_t] of boolean;
+  ahead_lru: way_t;
 
   -- Tracked page table value
   tracking: boolean;
@@ -158,6 +167,11 @@ begin
       return true;
     end;
   end;
+  if head.valid then
+    if head.value then
+      return true;
+    end;
+  end;
   if skid.valid then
     if skid.value then
       return true;
@@ -195,6 +209,11 @@ end;
 
 function gen_in_flight(g: gen_t): boolean;
 begin
+  if head.valid then
+    if head.gen = g then
+      return true;
+    end;
+  end;
   if skid.valid then
     if skid.gen = g then
       return true;
@@ -271,7 +290,12 @@ begin
   drain := 0;
   gen := 0;
   sync_pending := 0;
+  clear_fill(head);
   clear_fill(skid);
+  fill_ready := false;
+  fill_request := false;
+  undefine ahead_valid;
+  undefine ahead_lru;
   tracking := false;
   undefine tracked_page;
   undefine tracked_mark;
@@ -303,7 +327,7 @@ rule "clock"
   & (CHECK_DATA | message_choice = NO_MESSAGE | message_choice = SEND_INV_ONE
      | message_choice = SEND_INV_TWO)
   & (message_choice != SEND_SYNC | sync_pending < SYNC_LIMIT)
-  & (!fill_offer | !skid.valid)
+  & (!fill_offer | fill_ready)
   & (!track_value | (CHECK_DATA & fill_offer & !tracking))
 ==>
 var walk_wanted: boolean;
@@ -317,7 +341,7 @@ var take: boolean;
 var taken: message_t;
 var ack: boolean;
 var delivered: boolean;
-var head: lookup_t;
+var leaving: lookup_t;
 var next_gen: gen_t;
 var accept: boolean;
 var victim: way_t;
@@ -330,6 +354,11 @@ var result: lookup_t;
 var arrived: message_t;
 var credits_at_start: 0 .. RESPONSE_DEPTH + 2;
 var buffer_at_start: 0 .. RESPONSE_DEPTH;
+var head_from_skid: boolean;
+var head_from_port: boolean;
+var skid_from_port: boolean;
+var kept_count: 0 .. 2;
+var incoming: fill_t;
 begin
   credits_at_start := credit_count();
   buffer_at_start := buffer_count;
@@ -344,12 +373,13 @@ begin
   if !walk_grant then
     if FAULT_LOOKUP_PRIORITY then
       lookup_grant := lookup_ready;
-      fill_grant := skid.valid & !lookup_ready;
+      fill_grant := fill_request & !lookup_ready;
     else
-      fill_grant := skid.valid & (!lookup_ready | !last_fill);
+      fill_grant := fill_request & (!lookup_ready | !last_fill);
       lookup_grant := lookup_ready & !fill_grant;
     end;
   end;
+  assert !fill_request | head.valid "fill request with an empty head entry";
 
   if CHECK_LATENCY then
     assert !(walk_waited & walk_wanted & !walk_grant) "walk denied two cycles running";
@@ -373,8 +403,8 @@ begin
   -- Response port
   delivered := response_ready & buffer_count > 0;
   if delivered then
-    head := buffer[0];
-    if head.witness then
+    leaving := buffer[0];
+    if leaving.witness then
       assert witness_ahead = 0 "lookup response overtook an older one";
       if !isundefined(witness_age) then
         assert witness_age >= 4 "lookup response earlier than four cycles";
@@ -407,7 +437,8 @@ begin
     next_gen := (gen + 1) % GEN_MODULUS;
   end;
 
-  -- Fill array-write cycle with the generation check, victim the first invalid way, else LRU
+  -- Fill array-write cycle of the head entry with the generation check, victim the first
+  -- way invalid in the read-ahead, else its LRU way
   for w: way_t do
     set_way[w] := false;
     clear_way[w] := false;
@@ -415,17 +446,17 @@ begin
   accept := false;
   if fill_grant then
     if FAULT_EARLY_FILL_CHECK then
-      accept := skid.passed;
+      accept := head.passed;
     elsif FAULT_REGISTERED_GEN then
-      accept := skid.gen = gen;
+      accept := head.gen = gen;
     else
-      accept := skid.gen = next_gen;
+      accept := head.gen = next_gen;
     end;
     if accept then
-      victim := lru;
+      victim := ahead_lru;
       found := false;
       for w: way_t do
-        if !found & !valid[w] then
+        if !found & !ahead_valid[w] then
           victim := w;
           found := true;
         end;
@@ -461,6 +492,11 @@ begin
     end;
   end;
 
+  -- Read-ahead of the set for the next write, where a clear wins over a set
+  for w: way_t do
+    ahead_valid[w] := (valid[w] | set_way[w]) & !clear_way[w] & !clear_all;
+  end;
+
   -- Valid bits, where a clear wins over a set
   for w: way_t do
     if FAULT_SET_WINS then
@@ -471,8 +507,8 @@ begin
   end;
   for w: way_t do
     if set_way[w] then
-      tag[w] := skid.page;
-      value[w] := skid.value;
+      tag[w] := head.page;
+      value[w] := head.value;
       lru := (w = 0) ? 1 : 0;
     end;
     valid[w] := next_valid[w];
@@ -482,17 +518,16 @@ begin
     end;
   end;
 
+  ahead_lru := lru;
+
   -- Fill wait observer
   if CHECK_LATENCY then
-    if fill_grant | !skid.valid then
+    if fill_grant | !fill_request then
       fill_lookups := 0;
     elsif lookup_grant then
       fill_lookups := fill_lookups + 1;
     end;
     assert fill_lookups <= 1 "fill waited more than one lookup cycle";
-  end;
-  if fill_grant then
-    clear_fill(skid);
   end;
 
   -- Response buffer
@@ -617,15 +652,42 @@ begin
   end;
   gen := next_gen;
 
-  -- Fill port, ready while the skid register is empty
+  -- Fill port. A fill goes into the head entry when the head is empty or leaves with an
+  -- empty skid entry, else into the skid entry. The head asks for the arrays from the cycle
+  -- after it is loaded from the port, or in the cycle it is loaded from the skid entry.
+  -- fill_ready stays high while one more fill fits, counting a fill that may arrive now.
+  clear_fill(incoming);
   if fill_offer then
-    skid.valid := true;
-    skid.page := fill_page;
-    skid.gen := fill_gen;
-    skid.value := track_value;
+    incoming.valid := true;
+    incoming.page := fill_page;
+    incoming.gen := fill_gen;
+    incoming.value := track_value;
     if FAULT_EARLY_FILL_CHECK then
-      skid.passed := fill_gen = gen;
+      incoming.passed := fill_gen = gen;
     end;
+  end;
+  head_from_skid := fill_grant & skid.valid;
+  head_from_port := fill_grant ? !skid.valid : !head.valid;
+  skid_from_port := !head_from_port & (!skid.valid | head_from_skid);
+  assert !fill_offer | head_from_port | skid_from_port "fill buffer overflow";
+  kept_count := (head.valid ? 1 : 0) + (skid.valid ? 1 : 0) - (fill_grant ? 1 : 0);
+  if FAULT_READY_IGNORES_ARRIVAL then
+    fill_ready := kept_count < 2;
+  else
+    fill_ready := kept_count + (fill_ready ? 1 : 0) < 2;
+  end;
+  fill_request := head_from_skid | (!fill_grant & head.valid);
+  if head_from_skid then
+    head := skid;
+  elsif head_from_port then
+    head := incoming;
+  end;
+  if skid_from_port then
+    skid := incoming;
+  elsif head_from_skid then
+    clear_fill(skid);
+  end;
+  if fill_offer then
     if track_value then
       tracking := true;
       tracked_page := fill_page;

@@ -79,6 +79,10 @@ Run 042 reworked the top's clock tree on the routed top to close that check. It 
 
 Every step of `make signoff` passed on this build but the two flat timing steps, which fail on the station offset check alone. `signoff/pending` lists it. The scan shift, target checks, pin order, IR split (1.66% with a slice, 1.74% with the root), model compare with the raised band, and the hand-off against release 1.1's pins and outline pass. `make top-eco2` and `make top-views` were run by hand just before the other steps, and the partitions' sign-off runs just before them. No run started from a fresh clone, so this build is not released.
 
+## Pipeline model (run 043)
+
+The pipeline model (`formal/slice_pipeline.m`) takes fills as the slice's RTL does: a fill buffer of a head entry and a skid entry, a registered `fill_ready` that stays high while one more fill fits, counting a fill that may arrive in the same cycle, and the head entry's registered request to the arbiter. A slice can take fills in two consecutive cycles, and a fill is written two cycles after it arrives at the earliest. Decision 6 and the model's description in `doc/models.rst` say so. `make model` passes all four runs with no error (run 043), and `make -C formal faults` reports every planted fault, among them a `fill_ready` that does not count the arriving fill, which lets a fourth fill arrive with both entries full. A copy of the RTL with that ready rule fails the testbench's `fill_stall` run. To keep each run within five minutes, the latency run's message FIFO holds one message and the liveness run of the drain-count fault has a one-entry response buffer, and `doc/models.rst` says what that leaves out. Run 043 changed no RTL, testbench case, constraint or layout, and `runs/043-fill-intake-model.rst` has its figures.
+
 ## Release 1.1
 
 | level | state | verdict |
@@ -140,7 +144,7 @@ make handoff
 - A second top mutant survives since the port repairs: `request_issue` stuck at 0 in the slice's `held_next`. It only stops a SYNC from waiting for the lookup that reads the arrays in the SYNC's own cycle, which reads the valid bits after the last clear, and the interface does not make the SYNC wait for it, so no test written from the interface can catch it. The top's sign-off catches 28 of 30 mutants (limit 85%).
 - Flat timing counts the subsystem's pin budgets from the register nearest the mean clock arrival of every register it times, the partitions' 22,000 included, while the top's sign-off counts them from the top's own registers and `doc/integration.rst` from its port registers. A partition clocked later therefore moves flat timing's reference for every pin: in run 042's trial with the root's branch padded, the reference moved by about 20 ps at SS.
 - Flat timing's station offset check fails on run 042's build (see above and `signoff/pending`).
-- The pipeline model's decision 6 describes the slice's fill skid as one register, so that a slice takes at most one fill every second cycle, while the slice's fill buffer holds two fills. The model was not run again against the two-entry buffer.
+- The pipeline model's arbiter and lookup port differ from the RTL's in three details, found by reading the two side by side (run 043): the RTL's arbiter also gives a cycle to a lookup that may arrive while `lookup_req_ready` is high, it forgets the last fill after a cycle with neither a walk nor a fill, and the RTL's registered `lookup_req_ready` can be low with the request register empty. The model therefore lacks some of the RTL's fill and lookup schedules. `doc/models.rst` lists this under what the models leave out.
 - The sensor's layout is not part of the delivery. The chip must merge its GDS cell from the analog team's library.
 
 ## Tools
