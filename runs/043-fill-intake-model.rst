@@ -100,3 +100,5 @@ Reading the arbiter and the lookup port against the model showed three more diff
 * ``tlbi_slice_arbiter`` counts a lookup as waiting when one may arrive (``lookup_waiting_next = request_waiting | lookup_req_ready``), so it can give a cycle to a lookup that does not come and hold a fill back for it. The model alternates fills with granted lookups only.
 * The RTL's ``fill_last`` takes the cycle's fill decision in every cycle without a walk, so a cycle with neither a walk nor a fill clears it. The model keeps the last grant over such cycles and lets a waiting lookup go ahead of a fill there.
 * The RTL's ``lookup_req_ready`` is registered (``lookup_slot_next | (~request_waiting & ~lookup_req_ready)``) and can be low for a cycle with the request register empty. The model's is high whenever the register is empty or granted.
+
+From a fresh clone of commit 9a60c2f, with CI running beside it, ``make model`` passed every run again with the same state counts in 9.8 minutes (``messages_data`` 192 s, ``slice_data`` 246 s, ``slice_latency`` 122 s). CI (``.ci/run``, empty HOME) passed in a fresh clone of 9a60c2f in 14 minutes.
